@@ -1,0 +1,279 @@
+Kununurra-LMA block specification
+=================================
+
+Kununurra-LMA is the multi-literal matcher cluster of an IPS/DPI processor. It
+scans four interleaved flows at up to 2 bytes per cycle each, finds candidate
+positions with per-lane Bloom filters, confirms each candidate against a
+literal table of 2,048 literals, and reports matches to the action engine. It
+is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C). The processor
+places 16 clusters, two per 100GbE port.
+
+What is seen at the ports and registers is specified in the interface note
+(Kununurra-LMA interface). This document gives the structure, the floorplan,
+the clocking and the budgets, with the main sizes derived.
+
+Levels
+------
+
+=============  ===============  =======================  ==============================================
+level          module           instances                SRAMs
+=============  ===============  =======================  ==============================================
+lane           ``lma_lane``     ``u_lane0``-``u_lane3``  8 x ``fakeram_256x64`` (Bloom banks)
+cluster        ``lma_cluster``  top                      8 x ``fakeram_256x128``, 2 x ``fakeram_256x64``
+=============  ===============  =======================  ==============================================
+
+The lane is one hardened block placed four times with no parameter override.
+Lane numbers come from the cluster's wiring. Both levels are signed off on
+their own configuration (``signoff/lane.toml``, ``signoff/cluster.toml``).
+
+Every SRAM sits behind ``lma_sram_256x64`` or ``lma_sram_256x128``, and every
+clock gate behind ``lma_clock_gate``, which maps to the kit's ``ICGx1`` with its
+test enable on ``scan_en``. The kit's SRAM behavioural model ORs each write into
+the old word and drives X while ``ce_in`` is low, so simulation uses our own
+models with plain writes (``sim/models``). The macros have a typical timing view
+only (218 ps clock to output, 50 ps setup and hold), so every figure that rests
+on them is an estimate, and timing derates them by 10%.
+
+Lane pipeline
+-------------
+
+We scan one flow segment at a time, at up to 2 bytes per cycle.
+
+* **Input buffer.** 8 transfers deep, with one credit pulse per freed entry.
+* **Window.** The last 64 bytes are held in flops with their segment tags. It
+  advances by 0, 1 or 2 bytes a cycle and is never cleared. A position is
+  hashed only when its 16 context bytes are in the window or its segment has
+  ended, so hashing trails the newest byte by 16. After a segment's last byte
+  the lane advances on its own only while no further bytes arrive.
+* **Hash.** Six H3 units cover two positions a cycle and the classes 4, 6 and 8.
+  The matrices carry a constant term per class, so a run of equal bytes does not
+  send every probe to one word. The context (16 bytes cut at the segment end)
+  is captured here.
+* **Probe queues.** Each group of up to six probes is steered into eight bank
+  queues of depth D. Probes of one group with the same bank and word share one
+  entry.
+* **Stall.** When a target queue or the scoreboard cannot take the next group,
+  the window and hash stages freeze. The stall is computed from registered
+  state only (queue occupancy and the registered bank histogram of the next
+  group) and reaches those stages through their clock-gate enables in the same
+  cycle.
+* **Banks.** Each bank issues one read per cycle from its queue head. The read
+  word is registered before the bit test of both choice pairs.
+* **Scoreboard.** Results return out of order and are retired in position
+  order, two positions a cycle when nothing hit. Each hit leaves as one
+  candidate, one per cycle, under credits.
+
+Cluster pipeline
+----------------
+
+The spine runs west to east in the order of the data flow.
+
+* **Input and distributor.** A register slice on ``s_axis_``, then one beat FIFO
+  per lane and an unpacker that sends up to 2 bytes a cycle to its lane under
+  credits.
+* **Configuration decoder.** It implements the barrier of the interface note,
+  with drain markers through every lane, and writes or reads the tables.
+* **Candidate arbiter.** One candidate buffer per lane and a round-robin grant
+  of one candidate per cycle.
+* **Verify pipeline.** Four set hashes (two halves by two choices), a lookup of
+  one set in each half over all ten SRAMs, and an 8-way compare. A lookup with a
+  match gives one report beat that carries every matching rule ID.
+* **Report output.** A fall-through report FIFO and a register slice on
+  ``m_axis_``.
+
+Sizes and margins
+-----------------
+
+Bank queue depth
+~~~~~~~~~~~~~~~~
+
+Six probes a cycle into eight banks load each bank at 0.75 reads a cycle, so a
+lane runs at 2 bytes a cycle only while no queue fills. The stall is decided
+from the occupancy of the cycle before, which costs about one entry of depth.
+The sustained rate of 7.2 bytes a cycle for the cluster needs every lane at 1.8
+or more, a stall share of at most 10%.
+
+A cycle-level simulation of one lane's probe path on random bytes
+(``python3 model/queue_sim.py``, 100,000 cycles) gives the rates below. The
+cluster column runs four lanes behind one source of 8 bytes a cycle that
+follows the registered ``s_axis_lane_ready``. It leaves out segment ends,
+scoreboard limits and hit traffic, which the bench's workload run measures.
+
+====  ============  ==========  ===============
+D     lane B/cycle  lane stall  cluster B/cycle
+====  ============  ==========  ===============
+6     1.883         5.9%        7.53
+7     1.937         3.2%        7.74
+8     1.967         1.7%        7.86
+9     1.983         0.9%        7.93
+10    1.991         0.4%        7.96
+12    1.998         0.1%        7.99
+====  ============  ==========  ===============
+
+Every depth in the accepted range clears 7.2 bytes a cycle. We choose D = 8,
+the planned depth. D is set against the measured cell count of the first
+synthesis in the run records.
+
+Credit and FIFO depths
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both lane streams run a credit loop through six registers: the sender's
+output register at the spine, the lane's port register, the buffer, the credit
+register, the lane's output register and the spine's capture register. Full
+rate needs a buffer at least as deep as the loop, so both buffers are 8
+entries, which leaves two entries for the pop decision.
+
+``s_axis_lane_ready[k]`` is high while lane k's beat FIFO has 4 or more free
+entries beyond every accepted beat. The 4 beats cover the ready register, the
+source's sampling register, its output register and our input register slice.
+The beat FIFO is 8 beats deep so that a lane keeps 4 beats (16 cycles of its
+work) in hand while its ready bit is low.
+
+Candidate-to-report latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The action engine keeps flow state for 8 cycles, so every report of a candidate
+must leave within 8 cycles of ``cand_valid`` at the lane port, without
+contention. Each beat carries all matching rule IDs of its lookup, so a
+candidate gives at most two beats.
+
+========  ================================================  ==========
+cycle     stage                                             register
+========  ================================================  ==========
+0         ``cand_valid`` at the lane port                   lane output
+1         spine capture register                            spine
+2         candidate buffer head and round-robin grant       arbiter
+3         set hashes, SRAM address registered               verify
+4         SRAM read                                         macro
+5         read data registered                              verify
+6         8-way compare, report beat formed                 verify
+7         fall-through FIFO, ``m_axis_`` register slice     output
+========  ================================================  ==========
+
+The second lookup of a candidate issues one cycle behind the first, so its
+beat leaves in cycle 8. The cluster asserts the bound in simulation.
+
+Reset
+~~~~~
+
+``rst_n`` passes three registers before it reaches any logic: the west-edge
+register, the spine register that feeds each lane's ``rst_n`` port, and a last
+register in each lane and in the cluster's own logic. Every register of both
+levels therefore leaves reset in the same cycle. The registered reset is ORed
+into every clock-gate enable, so frozen stages are reset too. The minimum
+length of 8 cycles is the 3 stages plus the longest pipeline that a reset must
+clear by valid bits alone, the 5 stages from the spine to the report slice.
+
+Timing budgets
+--------------
+
+==========================================  ==================================
+item                                        budget
+==========================================  ==================================
+period, ``func``                            909 ps at SS, 0.63 V, 100 C
+period, ``shift``                           10 ns
+uncertainty                                 27 ps setup, 5 ps hold
+OCV                                         5% early and late, 10% on SRAMs
+transition                                  160 ps data, 70 ps clock
+SRAM read to first register                 240 ps derated clock to output
+``s_axis_`` input to first register         909 - 320 - 27 = 562 ps
+last register to ``m_axis_`` output         909 - 450 - 27 = 432 ps
+SLVT share                                  at most 35% of cells
+hold buffers                                at most 10% of cell area per level
+==========================================  ==================================
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every lane port is registered inside the lane and again at the spine, so each
+crossing is one flop to flop path over a wire of at most the channel and the
+spine band, about 60 um. We give each side 400 ps outside the partition, which
+leaves each 482 ps inside after 27 ps of uncertainty, more than half of the
+period. A register next to the port needs about 60 ps (clock to output or
+setup plus a port buffer), so either side has over 300 ps in hand.
+
+Clocking
+--------
+
+The ``clk`` pin is on the west edge on the spine's centre line. A trunk along
+the spine feeds each lane's clock pin (the centre of its spine edge), the ten
+table SRAMs and the spine's registers.
+
+===========================================  =========
+insertion budget                             ps
+===========================================  =========
+cluster pin to a lane's clock pin            250
+lane clock pin to any flop or SRAM           300
+kept in hand                                 45
+total, cluster pin to any sink               595
+===========================================  =========
+
+Skew is at most 100 ps over every flop and SRAM of the cluster, measured flat.
+At a lane boundary the spine's capture registers are clocked no later than the
+lane's port registers, and the reverse for ``in_``, so hold there does not grow
+with skew. Clock transition is at most 70 ps.
+
+The macros need 55 ps of hold after derating at every corner, and tree delay
+at FF is about half that at SS. We allow an early SRAM tap of at most 30 ps at
+SS, counted in the skew, and hold cells on the SRAM inputs for the rest,
+counted in the hold-buffer share.
+
+Power
+-----
+
+The lane's grid has M1 rails and M5 and M6 straps, and its supply pins are its
+M6 straps. The cluster's mesh is on M8 and M9, dropping through M7 onto the
+lanes' and the spine's M6 straps. Static IR drop is shared out as 1.5% of the
+supply at each level, 3% in total, since the drops add. Liberty's clock energy
+alone gives each SRAM about 3 mW at 1.1 GHz, above the 1.5 mW and 2.5 mW of the
+power targets, so no extra macro power is added.
+
+Floorplan
+---------
+
+Utilization is standard-cell area (no fill, decap or taps) plus macro area over
+the core area, on the routed database.
+
+Lane
+~~~~
+
+The lane targets 53% utilization at about 1.5:1. The long south edge faces the
+spine and carries every port. The eight banks sit along the north edge as four
+mirrored pairs, each pair's pin edges facing a shared channel of about 6 um
+that holds no cells. The macros obstruct M1 to M4 only, so routes leave their
+pins over the macros on M5 and M6. Window and hash sit under the ports, the
+queues between them and the banks, and the scoreboard beside the candidate
+ports. Routing is M1 to M6.
+
+Cluster
+~~~~~~~
+
+The four lanes sit 2x2 around the verify spine: lanes 0 and 1 north of it
+(mirrored about the x axis), lanes 2 and 3 south, lanes 0 and 2 on the west
+side. The plain channel between the west and east lanes of a row is at most
+12 um. The ten table SRAMs with their pin channels take about 180 um of width
+at 84 um of height, so the table block takes the spine's east part, about
+200 um from the east edge, and the arbiter sits west of the centre. The spine
+is about 110 um high, which leaves a band along each edge for the lane port
+registers and the westbound candidate wires. The input stream and scan inputs
+are on the west edge, reports and scan outputs on the east edge. Routing is M1
+to M7, with M8 and M9 for power only.
+
+Scan
+----
+
+Full scan with mux-D scan flops, swapped and stitched by our own database
+script in placement order. The kit's scan flop has an inverted output only, so
+chains invert. Each lane has 4 chains and the cluster 4 of its own, 20 at the
+cluster ports. ``scan_en`` gets a buffer tree at each level.
+
+ECO revision
+------------
+
+The next stepping raises hold uncertainty to 10 ps and cuts the data transition
+limit to 120 ps after netlist freeze. RTL, SRAM placement, outlines, pins and
+the clock tree stay frozen. The ECO is a script on each routed database that
+adds, resizes or moves at most 4% of a level's instances, none by more than
+10 um, and still meets setup, insertion delay and the hold-buffer share. The
+base closure keeps margins that hold the ECO to 2% or less: data slew is
+repaired to about 130 ps and hold keeps a few ps of margin.
