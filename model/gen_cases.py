@@ -1,0 +1,580 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+
+import lma_packets as packets
+from lma_hash import bloom_fields, bloom_hash, bloom_probe, set_addresses
+from lma_loader import class_window, load, random_literals, table_words
+from lma_model import Transfer, lane_candidates, simulate, tables_from_load
+from lma_packets import config_beats, data_beat, segment_beats
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+STIM_END = 0xFF << 92
+EXPECT_END = "f" * 39
+LANE_STIM_END = 0xFF << 37
+LANE_EXPECT_END = "f" * 43
+
+
+# HEX LINES
+
+def stim_line(beat):
+    value = (beat.gap << 92 | beat.tuser << 73 | int(beat.tlast) << 72 | beat.tkeep << 64 | beat.tdata)
+    return f"{value:025x}"
+
+
+def expect_line(tdata, tuser, tlast):
+    return f"{tuser << 65 | int(tlast) << 64 | tdata:039x}"
+
+
+def lane_stim_line(transfer):
+    data = int.from_bytes(transfer.data.ljust(2, b"\0"), "little")
+    value = (transfer.gap << 37 | int(transfer.drain) << 36 | int(transfer.first) << 35 | int(transfer.last) << 34
+             | len(transfer.data) << 32 | transfer.flow << 16 | data)
+    return f"{value:012x}"
+
+
+def lane_expect_line(candidate):
+    if candidate["drain"]:
+        return f"{1 << 169:043x}"
+    context = int.from_bytes(candidate["context"].ljust(16, b"\0"), "little")
+    value = (candidate["hits"] << 167 | candidate["class"] << 165 | candidate["length"] << 160
+             | candidate["offset"] << 144 | candidate["flow"] << 128 | context)
+    return f"{value:043x}"
+
+
+def write_lines(path, lines):
+    path.write_text("\n".join(lines) + "\n")
+
+
+# DATA
+
+def random_bytes(generator, count):
+    return bytes(generator.getrandbits(8) for _ in range(count))
+
+
+def plant(generator, data, literal):
+    data = bytearray(data)
+    start = generator.randrange(len(data) - len(literal) + 1)
+    data[start:start + len(literal)] = literal
+    return bytes(data)
+
+
+def conflict_bytes(generator, count, banks=(0, 1)):
+    """Bytes whose windows of every class mostly hash into a few banks, so the bank queues fill."""
+    data = bytearray(random_bytes(generator, 8))
+    while len(data) < count + 8:
+        best = None
+        best_score = -1
+        for value in generator.sample(range(256), 256):
+            trial = data + bytes([value])
+            score = sum(bloom_fields(bloom_hash(bytes(trial[-k:])))[0] in banks for k in (4, 6, 8))
+            if score > best_score:
+                best, best_score = value, score
+            if score == 3:
+                break
+        data.append(best)
+    return bytes(data[8:])
+
+
+def interleave(generator, lanes_beats):
+    """Merge per-lane beat lists in random lane order, keeping each lane's own order."""
+    queues = [list(beats) for beats in lanes_beats]
+    merged = []
+    while any(queues):
+        lane = generator.choice([index for index, queue in enumerate(queues) if queue])
+        merged.append(queues[lane].pop(0))
+    return merged
+
+
+def round_robin(lanes_beats):
+    queues = [list(beats) for beats in lanes_beats]
+    merged = []
+    while any(queues):
+        for queue in queues:
+            if queue:
+                merged.append(queue.pop(0))
+    return merged
+
+
+# CLUSTER CASES
+
+class ClusterCase:
+    def __init__(self, name, seed):
+        self.name = name
+        self.generator = random.Random(seed)
+        self.beats = []
+        self.literals = []
+        self.rules = []
+        self.result = None
+        self.tables = None
+        self.next_flow = 0x100 + seed % 0x100
+
+    def flow(self):
+        self.next_flow = (self.next_flow + 0x101) & 0xFFFF
+        return self.next_flow
+
+    def load(self, literals, first_seeds=None):
+        self.literals = list(literals)
+        self.rules = list(range(len(literals)))
+        self.result = load(self.literals, first_seeds=first_seeds)
+        self.tables = tables_from_load(self.literals, self.rules, self.result)
+        for words in load_packets(self.literals, self.rules, self.result):
+            self.beats += config_beats(words)
+
+    def config(self, words, gap=0):
+        self.beats += config_beats(words, gap)
+
+    def send(self, beats):
+        self.beats += beats
+
+    def placement(self, literal):
+        return self.result.placements[self.literals.index(literal)]
+
+    def write(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        expected, _ = simulate(self.beats)
+        write_lines(folder / "stim.hex", [stim_line(beat) for beat in self.beats] + [f"{STIM_END:025x}"])
+        write_lines(folder / "expect.hex", [expect_line(*beat) for beat in expected] + [EXPECT_END])
+        data_beats = [beat for beat in self.beats if not beat.tuser & packets.MARK]
+        info = {
+            "literals loaded": len(self.literals),
+            "literals unplaced": len(self.result.unplaced),
+            "seeds": "{:02x} {:02x}".format(*self.result.seeds),
+            "seed attempts": len(self.result.attempts),
+            "input beats": len(self.beats),
+            "configuration beats": len(self.beats) - len(data_beats),
+            "data beats": len(data_beats),
+            "data bytes": sum(bin(beat.tkeep).count("1") for beat in data_beats),
+            "report beats": sum(1 for beat in expected if not beat[1] & 1),
+            "read-back beats": sum(1 for beat in expected if beat[1] & 1),
+        }
+        write_lines(folder / "info.txt", [f"{key}: {value}" for key, value in info.items()])
+        return expected
+
+
+def load_packets(literals, rules, result):
+    """Seeds, every Bloom word of every lane, every metadata word and the bytes of each used way."""
+    bloom, meta, data = table_words(literals, rules, result)
+    words = [packets.seed_write(*result.seeds)]
+    words.append(packets.write_packet(packets.BLOOM_WR, 0, [bloom.get(a, 0) for a in range(2048)], lane_mask=0xF))
+    words.append(packets.write_packet(packets.META_WR, 0, [meta.get(a, 0) for a in range(512)]))
+    run = []
+    for address in sorted(data):
+        if run and address != run[-1] + 1:
+            words.append(packets.write_packet(packets.BYTES_WR, run[0], [data[a] for a in run]))
+            run = []
+        run.append(address)
+    if run:
+        words.append(packets.write_packet(packets.BYTES_WR, run[0], [data[a] for a in run]))
+    return words
+
+
+def random_segments(case, total, shortest, longest, literals, plants):
+    """Per-lane lists of (flow, bytes) of random data with planted literals."""
+    generator = case.generator
+    lanes = [[] for _ in range(4)]
+    for lane in range(4):
+        remaining = total // 4
+        while remaining > 0:
+            length = min(remaining, generator.randint(shortest, longest))
+            remaining -= length
+            lanes[lane].append([case.flow(), random_bytes(generator, length)])
+    every = [segment for lane in lanes for segment in lane]
+    for _ in range(plants):
+        literal = generator.choice(literals)
+        segment = generator.choice([segment for segment in every if len(segment[1]) >= len(literal)])
+        segment[1] = plant(generator, segment[1], literal)
+    return lanes
+
+
+def lane_beats(lane, segments, generator=None, partial=False):
+    beats = []
+    for flow, data in segments:
+        sizes = None
+        if partial:
+            sizes = [generator.randint(1, 8) for _ in range(len(data))]
+        beats += segment_beats(lane, flow, data, sizes)
+    return beats
+
+
+def case_workload():
+    case = ClusterCase("workload", 1)
+    literals = random_literals(case.generator, 2048)
+    case.load(literals)
+    lanes = random_segments(case, 32768, 64, 1500, literals, 160)
+    case.send(round_robin([lane_beats(lane, segments) for lane, segments in enumerate(lanes)]))
+    return case
+
+
+def case_backpressure():
+    case = ClusterCase("backpressure", 2)
+    literals = random_literals(case.generator, 64)
+    case.load(literals)
+    lanes = random_segments(case, 4096, 20, 400, literals, 120)
+    beats = interleave(case.generator, [lane_beats(lane, segments, case.generator, True)
+                                        for lane, segments in enumerate(lanes)])
+    for beat in beats:
+        beat.gap = case.generator.choice([0, 0, 0, 1, 2, 5])
+    case.send(beats)
+    return case
+
+
+def case_reset():
+    case = ClusterCase("reset", 3)
+    literals = random_literals(case.generator, 40)
+    case.load(literals)
+    lanes = random_segments(case, 3072, 40, 600, literals, 60)
+    case.send(interleave(case.generator, [lane_beats(lane, segments) for lane, segments in enumerate(lanes)]))
+    return case
+
+
+def case_gap16():
+    case = ClusterCase("gap16", 4)
+    literal = b"ABCDEFGHIJKLMNOP"
+    case.load([literal] + random_literals(case.generator, 15))
+    flow = case.flow()
+    case.send([data_beat(0, flow, random_bytes(case.generator, 8), False),
+               data_beat(0, flow, literal[:8], False)])
+    others = [lane_beats(lane, [(case.flow(), random_bytes(case.generator, 64))]) for lane in (1, 2, 3)]
+    case.send(round_robin(others))
+    case.send([data_beat(0, flow, literal[8:], False, gap=200),
+               data_beat(0, flow, random_bytes(case.generator, 8), True)])
+
+    # the same literal with its second half in a partial beat
+    flow = case.flow()
+    case.send([data_beat(1, flow, literal[:5], False), data_beat(2, case.flow(), b"filler", True),
+               data_beat(1, flow, literal[5:13], False, gap=120), data_beat(1, flow, literal[13:], True)])
+    return case
+
+
+def case_segments():
+    case = ClusterCase("segments", 5)
+    zero_literal = b"\0\0\0\0\xde\xad\xbe\xef"
+    named = [b"tailword", b"spanning", zero_literal, b"password12"]
+    case.load(named + random_literals(case.generator, 12))
+    generator = case.generator
+
+    lane0 = [(case.flow(), random_bytes(generator, 37) + b"tailword"),
+             (case.flow(), zero_literal + random_bytes(generator, 20)),
+             (case.flow(), random_bytes(generator, 30) + b"span"),
+             (case.flow(), b"ning" + random_bytes(generator, 20))]
+    lane1 = [(case.flow(), random_bytes(generator, 12) + b"password"),
+             (case.flow(), b"12" + random_bytes(generator, 30)),
+             (case.flow(), random_bytes(generator, 10) + b"\0\0\0\0"),
+             (case.flow(), b"\xde\xad\xbe\xef" + random_bytes(generator, 12))]
+    lane2 = [(case.flow(), b"\xde\xad\xbe\xef" + random_bytes(generator, 12)),
+             (case.flow(), b"password12"),
+             (case.flow(), b"tailword")]
+    lane3 = [(case.flow(), random_bytes(generator, length)) for length in (1, 2, 3, 5, 7)]
+    lane3 += [(case.flow(), b"xx" + b"password12" + b"tailword")]
+    beats = [lane_beats(0, lane0), lane_beats(1, lane1), lane_beats(2, lane2, generator, True),
+             lane_beats(3, lane3, generator, True)]
+    case.send(round_robin(beats))
+    return case
+
+
+def case_zeros():
+    case = ClusterCase("zeros", 6)
+    case.load([b"\0" * 8, b"\0" * 12] + random_literals(case.generator, 20))
+    case.send(lane_beats(1, [(case.flow(), bytes(1200))]))
+    case.send(lane_beats(0, [(case.flow(), random_bytes(case.generator, 64))]))
+    return case
+
+
+def case_contiguous():
+    case = ClusterCase("contiguous", 7)
+    literals = random_literals(case.generator, 200)
+    case.load(literals)
+    for lane in (2, 3):
+        data = random_bytes(case.generator, 1500)
+        for _ in range(20):
+            data = plant(case.generator, data, case.generator.choice(literals))
+        case.send(lane_beats(lane, [(case.flow(), data)]))
+    return case
+
+
+def case_barrier():
+    case = ClusterCase("barrier", 8)
+    literal = b"barrier!"
+    case.load([literal] + random_literals(case.generator, 30))
+    generator = case.generator
+    address, _, _ = bloom_probe(literal)
+
+    # lane 1 stays open across the packets
+    open_flow = case.flow()
+    case.send(segment_beats(1, open_flow, random_bytes(generator, 8) + literal + random_bytes(generator, 16),
+                            last=False))
+    case.send(segment_beats(1, open_flow, random_bytes(generator, 4) + literal, last=False))
+
+    case.send(segment_beats(2, case.flow(), conflict_bytes(generator, 160) + literal))
+    case.config(packets.read_packet(packets.BLOOM_RD, address, 1, lane_mask=0x4, tag=0xB001))
+    case.config(packets.write_packet(packets.BLOOM_WR, address, [0], lane_mask=0xF, tag=0xB002))
+    case.config(packets.read_packet(packets.BLOOM_RD, address, 1, lane_mask=0x4, tag=0xB003))
+
+    case.send(segment_beats(2, case.flow(), conflict_bytes(generator, 80) + literal))
+    case.send(segment_beats(1, open_flow, random_bytes(generator, 20) + literal))
+    return case
+
+
+def case_tail():
+    case = ClusterCase("tail", 9)
+    case.load([b"abcd"] + random_literals(case.generator, 10))
+    spot = case.placement(b"abcd")
+    meta_address = spot.half * 256 + spot.set
+    meta = case.tables.meta[meta_address] & ~(0xFFFF << (16 * spot.way))
+
+    case.send(segment_beats(0, case.flow(), random_bytes(case.generator, 20) + b"abcd"))
+    case.config(packets.write_packet(packets.META_WR, meta_address, [meta], tag=0x7A11))
+    case.send(segment_beats(0, case.flow(), random_bytes(case.generator, 20) + b"abcd"))
+    return case
+
+
+def case_multimatch():
+    case = ClusterCase("multimatch", 10)
+    case.load([b"abcdefgh", b"abcdefghi", b"abcdefghij"] + random_literals(case.generator, 10))
+    generator = case.generator
+    case.send(segment_beats(3, case.flow(), random_bytes(generator, 5) + b"abcdefghij" + random_bytes(generator, 9)))
+    case.send(segment_beats(3, case.flow(), random_bytes(generator, 3) + b"abcdefghi"))
+    case.send(segment_beats(2, case.flow(), b"abcdefgh"))
+    return case
+
+
+def duplicate_literal(generator):
+    """A 4-byte literal whose half 0 sets agree for both choices and whose Bloom indices differ in bit 5 only."""
+    while True:
+        literal = random_bytes(generator, 4)
+        addresses = set_addresses(literal, (0, 0))
+        _, i0, i1 = bloom_probe(literal)
+        if addresses[0, 0] == addresses[0, 1] and i0 ^ i1 == 32:
+            return literal
+
+
+def case_duplicate():
+    case = ClusterCase("duplicate", 11)
+    literal = duplicate_literal(case.generator)
+    case.load([literal] + random_literals(case.generator, 10))
+    generator = case.generator
+    data = random_bytes(generator, 10) + literal + random_bytes(generator, 20) + literal + random_bytes(generator, 3)
+    case.send(segment_beats(0, case.flow(), data))
+    case.send(segment_beats(1, case.flow(), literal))
+    return case
+
+
+def case_config():
+    case = ClusterCase("config", 12)
+    named = [b"config-literal", b"readback", b"ordered-after"]
+    shared = [b"seed" + bytes([ord("a") + index]) for index in range(9)]
+    case.load(named + shared + random_literals(case.generator, 16), first_seeds=(0x3C, 0xA7))
+    generator = case.generator
+    bloom_address, _, _ = bloom_probe(class_window(b"readback"))
+    spot = case.placement(b"readback")
+    meta_address = spot.half * 256 + spot.set
+    bytes_address = spot.half * 1024 + spot.way * 256 + spot.set
+    moved = shared[-1]
+    assert case.placement(moved).choice == 1
+
+    # reads after reports of lane 0
+    case.send(segment_beats(0, case.flow(), random_bytes(generator, 9) + b"readback" + b"config-literal"))
+    case.config(packets.read_packet(packets.BLOOM_RD, bloom_address, 3, lane_mask=0x4, tag=0xC001))
+    case.config(packets.read_packet(packets.META_RD, meta_address, 2, tag=0xC002))
+    case.config(packets.read_packet(packets.BYTES_RD, bytes_address, 1, tag=0xC003))
+    case.config(packets.seed_read(tag=0xC004))
+
+    # one lane written twice, the others untouched
+    case.config(packets.write_packet(packets.BLOOM_WR, bloom_address, [0x0123456789ABCDEF], lane_mask=0x2))
+    case.config(packets.write_packet(packets.BLOOM_WR, bloom_address, [0xFEDCBA9876543210], lane_mask=0x2))
+    case.config(packets.read_packet(packets.BLOOM_RD, bloom_address, 1, lane_mask=0x2, tag=0xC005))
+    case.config(packets.read_packet(packets.BLOOM_RD, bloom_address, 1, lane_mask=0x0, tag=0xC006))
+    case.config(packets.read_packet(packets.BLOOM_RD, bloom_address, 1, lane_mask=0xC, tag=0xC007))
+
+    # a segment open across packets
+    open_flow = case.flow()
+    case.send(segment_beats(3, open_flow, random_bytes(generator, 6) + b"ordered-after" + b"xy", last=False))
+
+    # wrapping writes, an unpaired bytes beat and foreign opcodes
+    case.config(packets.write_packet(packets.BLOOM_WR, 2047, [0x8000000000000001, 0x00000000FFFF0000], lane_mask=0x8))
+    case.config(packets.read_packet(packets.BLOOM_RD, 2046, 4, lane_mask=0x8, tag=0xC008))
+    case.config(packets.write_packet(packets.META_WR, 511, [0x7ABC7DEF12345678, 0x0123456701234567], tag=0xC009))
+    case.config(packets.read_packet(packets.META_RD, 511, 2, tag=0xC00A))
+    words = packets.write_packet(packets.BYTES_WR, 2047, [(1 << 128) - 2, 0x0F0E0D0C0B0A09080706050403020100])
+    case.config(words + [0x5555AAAA5555AAAA])
+    case.config(packets.read_packet(packets.BYTES_RD, 2047, 2, tag=0xC00B))
+    case.config([0x0 << 60 | 0x123, 0x1111, 0x2222])
+    case.config([0xF << 60 | 0x456])
+    case.config(packets.read_packet(packets.META_RD, meta_address, 1, tag=0xC00C))
+
+    # new seeds move every choice 1 set, so the literal placed under choice 1 is lost until they return
+    case.send(segment_beats(3, open_flow, moved + random_bytes(generator, 17)))
+    case.config(packets.seed_write(case.result.seeds[0] ^ 0x5A, case.result.seeds[1] ^ 0xA5))
+    case.config(packets.seed_read(tag=0xC00D))
+    case.send(segment_beats(0, case.flow(), moved + b"readback" + b"config-literal"))
+    case.config(packets.seed_write(*case.result.seeds))
+    case.config(packets.seed_read(tag=0xC00E))
+    case.send(segment_beats(1, case.flow(), moved + b"readback" + b"config-literal"))
+    return case
+
+
+CLUSTER_CASES = [case_workload, case_config, case_backpressure, case_gap16, case_segments, case_zeros,
+                 case_contiguous, case_barrier, case_tail, case_multimatch, case_duplicate, case_reset]
+
+
+# LANE CASES
+
+class LaneCase:
+    def __init__(self, name, seed):
+        self.name = name
+        self.generator = random.Random(seed)
+        self.transfers = []
+        self.bloom = [0] * 2048
+        self.next_flow = 0x200 + seed
+
+    def flow(self):
+        self.next_flow = (self.next_flow + 0x301) & 0xFFFF
+        return self.next_flow
+
+    def load(self, literals):
+        result = load(literals)
+        bloom, _, _ = table_words(literals, list(range(len(literals))), result)
+        self.bloom = [bloom.get(address, 0) for address in range(2048)]
+
+    def random_bloom(self, density):
+        self.bloom = [sum(1 << bit for bit in range(64) if self.generator.random() < density)
+                      for _ in range(2048)]
+
+    def segment(self, data, single=False, gap=0):
+        flow = self.flow()
+        position = 0
+        while position < len(data):
+            size = 1 if single else self.generator.choice((1, 2, 2, 2))
+            chunk = data[position:position + size]
+            self.transfers.append(Transfer(chunk, flow, position == 0, position + len(chunk) == len(data),
+                                           gap=gap if position == 0 else 0))
+            position += len(chunk)
+
+    def drain(self, gap=0):
+        self.transfers.append(Transfer(drain=True, gap=gap))
+
+    def write(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        expected = lane_candidates(self.transfers, self.bloom)
+        write_lines(folder / "bloom.hex", [f"{word:016x}" for word in self.bloom])
+        write_lines(folder / "lane_stim.hex", [lane_stim_line(t) for t in self.transfers]
+                    + [f"{LANE_STIM_END:012x}"])
+        write_lines(folder / "lane_expect.hex", [lane_expect_line(c) for c in expected] + [LANE_EXPECT_END])
+        info = {
+            "transfers": len(self.transfers),
+            "bytes": sum(len(t.data) for t in self.transfers),
+            "drain markers": sum(t.drain for t in self.transfers),
+            "candidates": sum(not c["drain"] for c in expected),
+        }
+        write_lines(folder / "info.txt", [f"{key}: {value}" for key, value in info.items()])
+        return expected
+
+
+def case_lane_conflicts():
+    case = LaneCase("lane_conflicts", 21)
+    literals = random_literals(case.generator, 2048)
+    case.load(literals)
+    for _ in range(6):
+        case.segment(conflict_bytes(case.generator, 120))
+        data = random_bytes(case.generator, 200)
+        for _ in range(6):
+            data = plant(case.generator, data, case.generator.choice(literals))
+        case.segment(data)
+    case.segment(conflict_bytes(case.generator, 150, banks=(3,)))
+    return case
+
+
+def merge_windows(generator):
+    """An 8-byte window whose class 4 and class 8 probes address the same bank and word."""
+    while True:
+        window = random_bytes(generator, 8)
+        if (bloom_hash(window[:4]) ^ bloom_hash(window)) & 0x7FF == 0:
+            return window
+
+
+def case_lane_merge():
+    case = LaneCase("lane_merge", 22)
+    crafted = [merge_windows(case.generator) for _ in range(3)]
+    literals = [bytes(4), bytes(6), bytes(8), b"AAAAAAAA"] + [w[:4] for w in crafted] + crafted
+    case.load(literals)
+    case.segment(bytes(300))
+    case.segment(b"A" * 100)
+    for window in crafted:
+        case.segment(random_bytes(case.generator, 5) + window + random_bytes(case.generator, 5))
+    case.segment(bytes(64) + b"A" * 64 + bytes(64))
+    return case
+
+
+def case_lane_segments():
+    case = LaneCase("lane_segments", 23)
+    named = [b"tailword", b"spanning", b"\0\0\0\0\xde\xad\xbe\xef", b"password12", b"abcd", b"edge66"]
+    case.load(named + random_literals(case.generator, 200))
+    generator = case.generator
+    case.segment(random_bytes(generator, 37) + b"tailword")
+    case.segment(b"\0\0\0\0\xde\xad\xbe\xef" + random_bytes(generator, 20))
+    case.segment(random_bytes(generator, 30) + b"span")
+    case.segment(b"ning" + random_bytes(generator, 20))
+    case.segment(b"\xde\xad\xbe\xef" + random_bytes(generator, 3))
+    for length in (1, 2, 3, 4, 5, 6, 7, 8):
+        case.segment(b"abcdedge66"[:length], single=length % 2 == 1)
+    case.segment(b"abcd", single=True)
+    case.segment(b"edge66" * 3, gap=5)
+    case.segment(random_bytes(generator, 15) + b"password12" + b"tailword", single=True)
+    return case
+
+
+def case_lane_order():
+    case = LaneCase("lane_order", 24)
+    case.random_bloom(0.35)
+    for length in (300, 17, 1, 400, 90, 250):
+        case.segment(random_bytes(case.generator, length))
+    return case
+
+
+def case_lane_drain():
+    case = LaneCase("lane_drain", 25)
+    case.random_bloom(0.3)
+    generator = case.generator
+    case.drain()
+    case.segment(random_bytes(generator, 40))
+    case.drain()
+    case.drain()
+    case.segment(random_bytes(generator, 3))
+    case.drain(gap=3)
+
+    # markers inside an open segment
+    data = random_bytes(generator, 90)
+    flow = case.flow()
+    for position in range(0, 90, 2):
+        case.transfers.append(Transfer(data[position:position + 2], flow, position == 0, position == 88))
+        if position in (10, 40, 70):
+            case.drain()
+        if position == 40:
+            case.drain()
+    case.segment(random_bytes(generator, 25))
+    case.drain()
+    return case
+
+
+LANE_CASES = [case_lane_conflicts, case_lane_merge, case_lane_segments, case_lane_order, case_lane_drain]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    for make in CLUSTER_CASES + LANE_CASES:
+        if arguments.names and make.__name__[len("case_"):] not in arguments.names:
+            continue
+        case = make()
+        expected = case.write(arguments.out)
+        print(f"{case.name}: {len(expected)} expected beats")
+
+
+if __name__ == "__main__":
+    main()
