@@ -38,8 +38,10 @@ port                              dir    edge  use
 ``scan_out[19:0]``                out    east  scan chain outputs
 ================================  =====  ====  =================================================
 
-Every port except ``clk``, ``scan_en`` and the scan chain ends is registered
-next to its pin. Both streams follow AXI4-Stream: a beat moves in a cycle in
+Every port except ``clk``, ``scan_en``, the scan chain ends and
+``m_axis_tready`` is registered next to its pin. ``m_axis_tready`` enables the
+report output register directly, because a sink's ready must act in the cycle
+in which it is seen. Both streams follow AXI4-Stream: a beat moves in a cycle in
 which ``tvalid`` and ``tready`` are both high, and a source holds a beat until
 it moves.
 

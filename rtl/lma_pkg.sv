@@ -6,15 +6,12 @@ package lma_pkg;
   localparam int LANE_IN_DEPTH  = 8;   // lane input buffer, in transfers
   localparam int CAND_DEPTH     = 8;   // cluster candidate buffer per lane
   localparam int BANKS          = 8;
-  localparam int WINDOW_BYTES   = 64;
   localparam int CONTEXT_BYTES  = 16;
 
   // CLUSTER
   localparam int LANES          = 4;
   localparam int BEAT_FIFO_DEPTH = 8;  // distributor FIFO per lane, in beats
   localparam int LANE_READY_SLACK = 4; // beats a source may still send after lane_ready falls
-  localparam int RESET_STAGES   = 3;
-  localparam int RESET_MIN_CYCLES = 8;
   localparam int RULE_BITS      = 11;
 
   // CLASS CODES
