@@ -1,0 +1,85 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES = 8
+
+REDO = python3 flow/redo.py
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LANE_DIR = build/lane
+LANE_FILES := $(call design_files,designs/lane.json)
+LANE_SDC = constraints/lma_common.sdc constraints/lma_lane_func.sdc
+LANE_NETLIST = $(LANE_DIR)/synth/lma_lane.v
+
+CLUSTER_DIR = build/cluster
+CLUSTER_FILES := $(call design_files,design.json)
+CLUSTER_SDC = constraints/lma_common.sdc constraints/lma_cluster_func.sdc
+CLUSTER_NETLIST = $(CLUSTER_DIR)/synth/lma_cluster.v
+
+LOAD = flow/load.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
+SCAN = flow/scan_swap.tcl flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan place lane cluster \
+        synth-lane floorplan-lane place-lane picture-lane cells-lane early-lane \
+        synth-cluster floorplan-cluster place-cluster cells-cluster early-cluster
+
+all: lane
+lane: place-lane
+cluster: place-cluster
+synth: synth-lane synth-cluster
+floorplan: floorplan-lane floorplan-cluster
+place: place-lane place-cluster
+
+# LANE
+synth-lane:
+	@mkdir -p $(LANE_DIR)/synth
+	$(REDO) --log $(LANE_DIR)/synth/synth.log --tag '$(SYNTH_VERSION)' $(LANE_DIR)/synth.stamp $(LANE_NETLIST) \
+	  -- $(LANE_FILES) $(SYNTH_SCRIPT) $(LANE_SDC) \
+	  -- $(call synthesize,lma_lane,$(LANE_DIR)/synth,constraints/lma_lane_func.sdc,-,$(LANE_FILES))
+
+floorplan-lane: synth-lane
+	$(REDO) --log $(LANE_DIR)/floorplan.log --tag '$(PNR_VERSION)' $(LANE_DIR)/floorplan.stamp $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/2_floorplan.def \
+	  -- $(LANE_NETLIST) $(LOAD) flow/lane/floorplan.tcl flow/lane/pdn.tcl $(SCAN) $(LANE_SDC) \
+	  -- DESIGN_TOP=lma_lane NETLIST=$(LANE_NETLIST) SDC=constraints/lma_lane_func.sdc OUT_DIR=$(LANE_DIR) \
+	     $(call layout,flow/lane/floorplan.tcl)
+
+place-lane: floorplan-lane
+	$(REDO) --log $(LANE_DIR)/place.log --tag '$(PNR_VERSION)' $(LANE_DIR)/place.stamp $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def \
+	  -- $(LANE_DIR)/2_floorplan.odb $(LOAD) flow/lane/place.tcl $(SCAN) $(LANE_SDC) \
+	  -- DESIGN_TOP=lma_lane DATABASE=$(LANE_DIR)/2_floorplan.odb SDC=constraints/lma_lane_func.sdc OUT_DIR=$(LANE_DIR) \
+	     $(call layout,flow/lane/place.tcl)
+
+picture-lane: place-lane
+	$(REDO) --log $(LANE_DIR)/picture.log $(LANE_DIR)/picture.stamp runs/lane_place.png \
+	  -- $(LANE_DIR)/3_place.def flow/picture.tcl \
+	  -- QT_QPA_PLATFORM=offscreen DEF=$(LANE_DIR)/3_place.def IMAGE=runs/lane_place.png \
+	     openroad -exit -no_init flow/picture.tcl
+
+cells-lane: place-lane
+	python3 flow/cell_report.py $(LANE_NETLIST)
+	python3 flow/cell_report.py $(LANE_DIR)/3_place.def
+
+early-lane: place-lane
+	signoff run signoff/lane.toml --early $(LANE_DIR)/3_place.def
+
+# CLUSTER
+# The lane is a hardened block here, so synthesis keeps it as a black box.
+synth-cluster:
+	@mkdir -p $(CLUSTER_DIR)/synth
+	$(REDO) --log $(CLUSTER_DIR)/synth/synth.log --tag '$(SYNTH_VERSION)' $(CLUSTER_DIR)/synth.stamp $(CLUSTER_NETLIST) \
+	  -- $(CLUSTER_FILES) $(SYNTH_SCRIPT) $(CLUSTER_SDC) \
+	  -- $(call synthesize,lma_cluster,$(CLUSTER_DIR)/synth,constraints/lma_cluster_func.sdc,lma_lane,$(CLUSTER_FILES))
+
+# The cluster's layout steps are in their own include once they are written.
+ifneq ($(wildcard flow/cluster/cluster.mk),)
+include flow/cluster/cluster.mk
+else
+floorplan-cluster place-cluster: synth-cluster
+	@echo "$@: flow/cluster/cluster.mk is not written yet"; exit 1
+endif
+
+cells-cluster: synth-cluster
+	python3 flow/cell_report.py $(CLUSTER_NETLIST)
+
+early-cluster: synth-cluster
+	signoff run signoff/cluster.toml --early $(CLUSTER_NETLIST)

@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] .. load.tcl]
+set out_dir $::env(OUT_DIR)
+
+# The flow times scan_en as a live input, so that its buffer tree and the shift paths
+# are repaired. Sign-off's functional mode holds it at 0.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# FIRST PLACEMENT
+global_placement -density 0.60
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+write_db $out_dir/3_1_place_gp.odb
+write_def $out_dir/3_1_place_gp.def
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -skip_initial_place -timing_driven -density 0.60
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Legalizing moves some of the new buffers far from where repair put them.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+source [file join [file dirname [info script]] .. scan_trace.tcl]
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/3_place_setup.rpt
+report_checks -path_delay min -digits 1 > $out_dir/3_place_hold.rpt
+report_design_area
+source [file join [file dirname [info script]] .. utilization.tcl]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
