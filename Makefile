@@ -19,7 +19,7 @@ CLUSTER_NETLIST = $(CLUSTER_DIR)/synth/lma_cluster.v
 LOAD = flow/load.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
 SCAN = flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place lane cluster \
+.PHONY: all synth floorplan place lane cluster ci test-model signoff-ci-lane signoff-ci-cluster check-floorplan-lane check-floorplan-bad \
         synth-lane floorplan-lane place-lane picture-lane cells-lane early-lane \
         synth-cluster floorplan-cluster place-cluster cells-cluster early-cluster
 
@@ -83,3 +83,25 @@ cells-cluster: synth-cluster
 
 early-cluster: synth-cluster
 	signoff run signoff/cluster.toml --early $(CLUSTER_NETLIST)
+
+# OWN CHECKS
+check-floorplan-lane: place-lane
+	python3 checks/floorplan_targets.py lane $(LANE_DIR)/3_place.def --settings flow/lane/place.tcl
+
+# The check must refuse a placed lane with a pin off the spine edge and a bank turned round.
+check-floorplan-bad: place-lane
+	python3 tests/floorplan_bad.py $(LANE_DIR)/3_place.def $(LANE_DIR)/3_place_bad.def
+	! python3 checks/floorplan_targets.py lane $(LANE_DIR)/3_place_bad.def --settings flow/lane/place.tcl
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# CONTINUOUS INTEGRATION
+signoff-ci-lane:
+	signoff run signoff/lane.toml --only lock,design,bench --out build/signoff/ci-lane
+
+signoff-ci-cluster:
+	signoff run signoff/cluster.toml --only lock,design,bench --out build/signoff/ci-cluster
+
+ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
+    check-floorplan-lane check-floorplan-bad

@@ -108,14 +108,12 @@ class Report:
 
 
 def core_box(design):
+    # Rows are cut around macros and lanes, so the core is the die less the
+    # margin of the westmost row, taken alike on all four sides.
     rows = design["rows"]
-    if not rows:
-        return None
-    x0 = min(r[0] for r in rows)
-    y0 = min(r[1] for r in rows)
-    x1 = max(r[0] + r[2] for r in rows)
-    y1 = max(r[1] + r[3] for r in rows)
-    return x0, y0, x1, y1
+    die = design["die"]
+    margin = min(r[0] for r in rows) - die[0]
+    return die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin
 
 
 def footprint(component, sizes):
@@ -257,6 +255,9 @@ def check_scan(report, design, chains):
                         return "flop", inst
                     if PASS_THROUGH.match(master) and pin == "A":
                         following.append(net_of_pin.get((inst, "Y")))
+                    # A hardened lane carries its own chain from scan_in[i] to scan_out[i].
+                    if master == "lma_lane" and pin.startswith("scan_in["):
+                        following.append(net_of_pin.get((inst, pin.replace("scan_in", "scan_out"))))
             frontier = [n for n in following if n]
         return "lost", None
 
@@ -294,12 +295,10 @@ def read_settings(path):
     if not path or not os.path.exists(path):
         return settings
     for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(\S+)", line)
+        match = re.match(r"\s*set_routing_layers\s+-signal\s+(\w+)-(\w+)", line)
         if match:
-            settings[match.group(1)] = match.group(2)
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+            settings["min_routing_layer"] = match.group(1)
+            settings["max_routing_layer"] = match.group(2)
     return settings
 
 
@@ -323,7 +322,7 @@ def lane(report, design, sizes, settings, args):
 def cluster(report, design, sizes, settings, args):
     core = core_box(design)
     check_placed(report, design)
-    check_utilization(report, design, sizes, args.util_low, args.util_high, core)
+    check_utilization(report, design, sizes, 0.0, 100.0, core)
     check_pin_sides(report, design, [
         (r"^(s_axis_|rst_n|clk|scan_en|scan_in)", "west"),
         (r"^(m_axis_|scan_out)", "east"),

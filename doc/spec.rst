@@ -248,9 +248,11 @@ ports. Routing is M1 to M6.
 Cluster
 ~~~~~~~
 
-The four lanes sit 2x2 around the verify spine: lanes 0 and 1 north of it
-(mirrored about the x axis), lanes 2 and 3 south, lanes 0 and 2 on the west
-side. The plain channel between the west and east lanes of a row is at most
+The four lanes sit 2x2 around the verify spine: lanes 0 and 1 north of it,
+lanes 2 and 3 south, lanes 0 and 2 on the west side. The lane carries its
+ports on its own south edge, so the north lanes stand unrotated and the south
+lanes are mirrored about the x axis, and every lane's port edge faces the
+spine. The plain channel between the west and east lanes of a row is at most
 12 um. The ten table SRAMs with their pin channels take about 180 um of width
 at 84 um of height, so the table block takes the spine's east part, about
 200 um from the east edge, and the arbiter sits west of the centre. The spine

@@ -28,6 +28,16 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# GATES
+# An unconstrained endpoint, an unclocked register or an open supply stops the flow
+# here; an illegal macro or cell has stopped it above.
+check_setup -unconstrained_endpoints -no_clock > $out_dir/3_place_check_setup.rpt
+if {[file size $out_dir/3_place_check_setup.rpt] > 0} {
+  error "constraint gaps after placement, see 3_place_check_setup.rpt"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # REPORTS
 source [file join [file dirname [info script]] .. scan_trace.tcl]
 estimate_parasitics -placement
