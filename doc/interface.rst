@@ -255,8 +255,8 @@ Order
   by class (4, 6, 8), and for one candidate choice 0 before choice 1.
 * The order between reports of different lanes is free.
 * Read-back is ordered against reports as the barrier says.
-* Probes of one position group that address the same bank and word share one
-  read. This is not visible at the ports.
+* Identical probes of one position group (same bank, word and bit indices)
+  share one read. This is not visible at the ports.
 
 Reset
 -----

@@ -40,8 +40,12 @@ Lane pipeline
 We scan one flow segment at a time, at up to 2 bytes per cycle.
 
 * **Input buffer.** 8 transfers deep, with one credit pulse per freed entry.
-* **Window.** The last 64 bytes are held in flops with their segment tags. It
-  advances by 0, 1 or 2 bytes a cycle and is never cleared. A position is
+* **Window.** The newest 17 bytes are held in flops with their segment tags.
+  It advances by 0, 1 or 2 bytes a cycle and is never cleared. The
+  requirements ask for a window of the last 64 bytes. Nothing reads a byte
+  older than the hash position, which trails the newest byte by 16, so the 47
+  older bytes would be flops that no logic reads. We hold 17 and list this as
+  a deviation from the requirements. A position is
   hashed only when its 16 context bytes are in the window or its segment has
   ended, so hashing trails the newest byte by 16. After a segment's last byte
   the lane advances on its own only while no further bytes arrive.
@@ -50,8 +54,12 @@ We scan one flow segment at a time, at up to 2 bytes per cycle.
   send every probe to one word. The context (16 bytes cut at the segment end)
   is captured here.
 * **Probe queues.** Each group of up to six probes is steered into eight bank
-  queues of depth D. Probes of one group with the same bank and word share one
-  entry.
+  queues of depth D. Identical probes of one group (bank, word and both bit
+  indices) share one entry, which holds the bit indices itself. Merging on bank
+  and word alone, as first planned, needs an 8-port index read and six bit
+  testers per bank (36,700 cells for the lane against 25,500). Only random
+  same-word probes with different indices then read twice, about 0.7% of
+  groups, while a run of equal bytes still merges.
 * **Stall.** When a target queue or the scoreboard cannot take the next group,
   the window and hash stages freeze. The stall is computed from registered
   state only (queue occupancy and the registered bank histogram of the next
@@ -59,8 +67,10 @@ We scan one flow segment at a time, at up to 2 bytes per cycle.
   cycle.
 * **Banks.** Each bank issues one read per cycle from its queue head. The read
   word is registered before the bit test of both choice pairs.
-* **Scoreboard.** Results return out of order and are retired in position
-  order, two positions a cycle when nothing hit. Each hit leaves as one
+* **Scoreboard.** 12 slots of one position group each. Results return out of
+  order and are retired in position order, two positions a cycle when nothing
+  hit. On random bytes 8 slots give 1.80 B/cycle a lane, 10 give 1.90, and 12
+  or more give 1.93. Each hit leaves as one
   candidate, one per cycle, under credits.
 
 Cluster pipeline

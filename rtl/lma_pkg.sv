@@ -5,6 +5,7 @@ package lma_pkg;
   localparam int QUEUE_DEPTH    = 8;   // bank probe queue entries (D)
   localparam int LANE_IN_DEPTH  = 8;   // lane input buffer, in transfers
   localparam int CAND_DEPTH     = 8;   // cluster candidate buffer per lane
+  localparam int SCOREBOARD_SLOTS = 12; // position groups in flight
   localparam int BANKS          = 8;
   localparam int CONTEXT_BYTES  = 16;
 
