@@ -1,0 +1,55 @@
+# EQUIVALENCE
+# Included at the end of the top Makefile, after its LANE and CLUSTER variables. The
+# checker refuses a path through a symbolic link (build/ is one) and inputs in its own
+# folder, so each check runs in the real path of its folder with its inputs in in/.
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+  $(firstword $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*))))
+
+# A passing check takes seconds. A real fault can also end without an answer (exit 2),
+# so the budget is kept short and only exit 0 passes.
+EQUIV_BUDGET = 300
+
+# $(call reference,TOP,FOLDER,MACROS,OPTIONS,FILES): writes FOLDER/in/rtl.v and FOLDER/findings.txt.
+reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(3)) $(4) \
+  --findings $(2)/findings.txt -o $(2)/in/rtl.v $(5) > $(2)/reference.log 2>&1 \
+  || { tail -20 $(2)/reference.log; exit 1; }
+
+# $(call equivalence,FOLDER,TOP,NETLIST,STAGES,MACROS,OPTIONS): NETLIST lies in FOLDER/in.
+equivalence = rm -f $(1)/job.yaml $(1)/report.json && \
+  stages=$$(cd -P $(4) && pwd) && cd -P $(1) && \
+  python3 $(CURDIR)/tools/equiv_job.py --top $(2) --golden in/rtl.v --candidate in/$(3) \
+    --findings findings.txt $(addprefix --lib ,$(EQUIV_LIBS) $(5)) --clock clk --hints $$stages \
+    --budget $(EQUIV_BUDGET) --threads $(NUM_CORES) $(6) -o job.yaml && \
+  $(EQUIV) --config job.yaml
+
+.PHONY: equiv-lane equiv-cluster
+
+# LANE
+# The placed netlist, with scan flops, stitched chains and repair buffers. The chains
+# end on scan_out, which the RTL ties low, so that port is taken off both sides and
+# scan_en is held low.
+LANE_EQUIV = $(LANE_DIR)/equiv
+LANE_MACRO_LIBS = $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+
+equiv-lane: place-lane
+	@mkdir -p $(LANE_EQUIV)/in
+	$(REDO) --log $(LANE_EQUIV)/netlist.log --tag '$(PNR_VERSION)' $(LANE_EQUIV)/netlist.stamp \
+	  $(LANE_DIR)/3_place.v $(LANE_EQUIV)/in/lma_lane.v \
+	  -- $(LANE_DIR)/3_place.odb flow/netlist.tcl \
+	  -- DATABASE=$(LANE_DIR)/3_place.odb NETLIST=$(LANE_DIR)/3_place.v \
+	     CHECK_NETLIST=$(LANE_EQUIV)/in/lma_lane.v REMOVE_PORTS='scan_out*' \
+	     $(call layout,flow/netlist.tcl)
+	$(call reference,lma_lane,$(LANE_EQUIV),$(LANE_MACRO_LIBS),--remove-port scan_out,$(LANE_FILES))
+	$(call equivalence,$(LANE_EQUIV),lma_lane,lma_lane.v,$(LANE_DIR)/synth/stages,$(LANE_MACRO_LIBS),--constant scan_en=0)
+
+# CLUSTER
+# The synthesized netlist, with the four lanes as black boxes on both sides.
+CLUSTER_EQUIV = $(CLUSTER_DIR)/equiv
+CLUSTER_MACRO_LIBS = $(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib
+
+equiv-cluster: synth-cluster
+	@mkdir -p $(CLUSTER_EQUIV)/in
+	cp $(CLUSTER_NETLIST) $(CLUSTER_EQUIV)/in/lma_cluster.v
+	$(call reference,lma_cluster,$(CLUSTER_EQUIV),$(CLUSTER_MACRO_LIBS),--blackbox lma_lane,$(CLUSTER_FILES))
+	$(call equivalence,$(CLUSTER_EQUIV),lma_cluster,lma_cluster.v,$(CLUSTER_DIR)/synth/stages,$(CLUSTER_MACRO_LIBS))
