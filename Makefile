@@ -62,6 +62,8 @@ cells-lane: place-lane
 early-lane: place-lane
 	signoff run signoff/lane.toml --early $(LANE_DIR)/3_place.def
 
+include flow/lane/lane.mk
+
 # CLUSTER
 # The lane is a hardened block here, so synthesis keeps it as a black box.
 synth-cluster:
@@ -104,4 +106,7 @@ signoff-ci-cluster:
 	signoff run signoff/cluster.toml --only lock,design,bench --out build/signoff/ci-cluster
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
-    check-floorplan-lane check-floorplan-bad
+    check-floorplan-lane check-floorplan-bad equiv-lane
+
+# EQUIVALENCE
+include tools/equiv.mk
