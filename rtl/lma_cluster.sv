@@ -102,6 +102,7 @@ module lma_cluster
   logic [1:0]   lookup_class;
   logic [127:0] lookup_context;
   logic [4:0]   lookup_length;
+  logic [1:0][1:0][3:0][7:0] lookup_part;
   logic [1:0][7:0] seed;
   logic         verify_busy;
 
@@ -400,6 +401,7 @@ module lma_cluster
     .head_length     (buffer_length),
     .pop             (buffer_pop),
     .space           (report_space),
+    .seed            (seed),
     .lookup_valid    (lookup_valid),
     .busy            (arbiter_busy),
     .lookup_second   (lookup_second),
@@ -409,7 +411,8 @@ module lma_cluster
     .lookup_offset   (lookup_offset),
     .lookup_class    (lookup_class),
     .lookup_context  (lookup_context),
-    .lookup_length   (lookup_length)
+    .lookup_length   (lookup_length),
+    .lookup_part     (lookup_part)
   );
 
   // VERIFY
@@ -426,7 +429,7 @@ module lma_cluster
     .lookup_class      (lookup_class),
     .lookup_context    (lookup_context),
     .lookup_length     (lookup_length),
-    .seed              (seed),
+    .lookup_part       (lookup_part),
     .table_read        (table_read),
     .table_write_bytes (table_write_bytes),
     .table_write_meta  (table_write_meta),
@@ -476,7 +479,15 @@ module lma_cluster
   // CHECKS
   // A lone candidate that meets an empty spine and a ready sink has left every
   // report beat on m_axis within 8 cycles of its cycle at the lane port, so the
-  // whole path is empty again in the ninth.
+  // whole path is empty again in the ninth. Counting from cycle 0 at the port:
+  //   1  spine register
+  //   2  candidate buffer head, arbiter, set hashes
+  //   3  first lookup reads the tables
+  //   4  read data registered, second lookup reads the tables
+  //   5  first compare into the report write stage
+  //   6  first beat falls through to the output register
+  //   7  first beat leaves
+  //   8  second beat leaves
   logic [LANES-1:0] port_candidate;
   logic             path_empty;
   logic             calm;
@@ -485,7 +496,7 @@ module lma_cluster
   assign path_empty = ~(|arriving) & pipeline_empty & report_empty & ~config_busy;
   assign calm = (port_candidate == '0) & m_axis_tready;
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $past($onehot(port_candidate) & path_empty, 9)
     & $past(calm, 8) & $past(calm, 7) & $past(calm, 6) & $past(calm, 5)
     & $past(calm, 4) & $past(calm, 3) & $past(calm, 2) & $past(calm, 1)

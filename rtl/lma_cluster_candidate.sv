@@ -44,7 +44,9 @@ module lma_cluster_candidate
   logic [ENTRY_BITS-1:0]             head_entry;
   logic [2:0]                        write_pointer;
   logic [DEPTH-1:0]                  read_select;   // one-hot head entry
+  logic [DEPTH-1:0]                  key_select;    // copy of read_select for the hashed fields
   logic [3:0]                        count;
+  logic                              filled;
   logic                              write;
   logic                              marker;
   logic                              drain_owed;
@@ -88,24 +90,35 @@ module lma_cluster_candidate
     if (reset) begin
       write_pointer <= '0;
       read_select <= DEPTH'(1);
+      key_select <= DEPTH'(1);
       count <= '0;
+      filled <= 1'b0;
     end else begin
       if (write)
         write_pointer <= write_pointer + 3'd1;
-      if (pop)
+      if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        key_select <= {key_select[DEPTH-2:0], key_select[DEPTH-1]};
+      end
       if (write != pop)
         count <= write ? count + 4'd1 : count - 4'd1;
+      filled <= write | (count > 4'd1) | ((count == 4'd1) & ~pop);
     end
   end
 
   // HEAD
-  assign head_valid = count != 4'd0;
+  // The head feeds the arbiter's set hashes in the same cycle, so the valid
+  // flag is a register of its own, and the class and first 8 context bytes
+  // are selected by a copy of the head pointer with a smaller fan-out.
+  localparam logic [ENTRY_BITS-1:0] KEY_FIELDS = {69'd0, {64{1'b1}}, 2'b00, 2'b11, 32'd0};
+
+  assign head_valid = filled;
 
   always_comb begin
     head_entry = '0;
     for (int i = 0; i < DEPTH; i++)
-      head_entry = head_entry | (entry[i] & {ENTRY_BITS{read_select[i]}});
+      head_entry = head_entry | (entry[i] & ((KEY_FIELDS & {ENTRY_BITS{key_select[i]}})
+                                             | (~KEY_FIELDS & {ENTRY_BITS{read_select[i]}})));
   end
 
   assign head_flow = head_entry[15:0];
@@ -129,5 +142,9 @@ module lma_cluster_candidate
       drained <= ~drain_clear & (drained | marker);
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) filled == (count != 4'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) key_select == read_select);
 
 endmodule

@@ -309,6 +309,6 @@ module lma_cluster_config
   // CHECKS
   // A configuration packet is contiguous on the stream, so while its data beats
   // are collected no data beat can stand at the head.
-  assert property (@(posedge clk) disable iff (reset) (state == COLLECT) & head_valid |-> head_mark);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == COLLECT) & head_valid |-> head_mark);
 
 endmodule

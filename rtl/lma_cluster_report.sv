@@ -36,35 +36,31 @@ module lma_cluster_report (
   logic [DEPTH-1:0]                entry_clk;
   logic [BEAT_BITS-1:0]            write_beat;
   logic                            write;
+  logic [BEAT_BITS-1:0]            stage_beat;
+  logic                            stage_valid;
+  logic                            stage_push;    // the staged beat goes out
+  logic                            stage_drop;    // the staged lookup found no match
+  logic                            stage_clk;
+  logic                            bypass;
   logic                            push;
+  logic                            pop;
+  logic                            leave;
   logic [1:0]                      write_pointer;
   logic [1:0]                      read_pointer;
+  logic [1:0]                      read_next;
   logic [2:0]                      count;
+  logic [2:0]                      count_next;
+  logic [DEPTH:0]                  output_select; // one-hot: entry i, or the stage at DEPTH
   logic [2:0]                      reserved;
+  logic [BEAT_BITS-1:0]            output_beat;
   logic                            output_load;
-  logic                            pop;
   logic                            output_clk;
-  logic                            no_match;
 
-  // RESERVATION
-  // Every lookup and read-back beat holds an entry from its issue or claim
-  // until it leaves the FIFO, or until the compare finds no match.
-  assign no_match = report_valid & ~report_match;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      reserved <= '0;
-    else
-      reserved <= reserved + 3'(lookup_issue) + 3'(readback_claim) - 3'(pop) - 3'(no_match);
-  end
-
-  assign space = reserved != 3'(DEPTH);
-
-  // STORAGE
-  // An entry is written for every lookup and the pointer moves only on a match,
-  // which keeps the compare result out of the clock-gate enables.
+  // WRITE STAGE
+  // Compare results and read-back beats are registered before they reach the
+  // reservation counter and the FIFO entries, because the compare sits across
+  // the table from both. The stage is empty again after one cycle.
   assign write = report_valid | readback_write;
-  assign push = (report_valid & report_match) | readback_write;
 
   always_comb begin
     if (report_valid)
@@ -73,10 +69,49 @@ module lma_cluster_report (
       write_beat = {readback_last, 88'd0, 1'b1, readback_data};
   end
 
+  lma_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (write | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk)
+    stage_beat <= write_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_push <= 1'b0;
+      stage_drop <= 1'b0;
+    end else begin
+      stage_valid <= write;
+      stage_push <= (report_valid & report_match) | readback_write;
+      stage_drop <= report_valid & ~report_match;
+    end
+  end
+
+  // RESERVATION
+  // Every lookup and read-back beat holds an entry from its issue or claim
+  // until it leaves for the output register, or until the stage shows that
+  // the compare found no match.
+  always_ff @(posedge clk) begin
+    if (reset)
+      reserved <= '0;
+    else
+      reserved <= reserved + 3'(lookup_issue) + 3'(readback_claim) - 3'(leave) - 3'(stage_drop);
+  end
+
+  assign space = reserved != 3'(DEPTH);
+
+  // STORAGE
+  // The staged beat is written at the write pointer whenever it is valid, and
+  // the pointer moves only when the beat did not fall through to the output.
+  // This keeps m_axis_tready out of the entries' clock-gate enables.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     lma_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write & (write_pointer == 2'(i))) | reset),
+      .enable      ((stage_push & (write_pointer == 2'(i))) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -84,23 +119,31 @@ module lma_cluster_report (
     logic [BEAT_BITS-1:0] stored;
 
     always_ff @(posedge entry_clk[i])
-      stored <= write_beat;
+      stored <= stage_beat;
 
     assign entry[i] = stored;
   end
 
+  assign bypass = stage_push & (count == 3'd0) & output_load;
+  assign push = stage_push & ~bypass;
+
+  assign read_next = read_pointer + 2'(pop);
+  assign count_next = count + 3'(push) - 3'(pop);
+
+  // The output multiplexer's select is registered one-hot, since it fans out
+  // to every bit of the beat.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      output_select <= (DEPTH + 1)'(1) << DEPTH;
     end else begin
       if (push)
         write_pointer <= write_pointer + 2'd1;
-      if (pop)
-        read_pointer <= read_pointer + 2'd1;
-      if (push != pop)
-        count <= push ? count + 3'd1 : count - 3'd1;
+      read_pointer <= read_next;
+      count <= count_next;
+      output_select <= (count_next != 3'd0) ? (DEPTH + 1)'(1) << read_next : (DEPTH + 1)'(1) << DEPTH;
     end
   end
 
@@ -108,22 +151,37 @@ module lma_cluster_report (
   // m_axis_tready goes straight into the load enable of the output registers:
   // a registered copy would come a cycle late, and the slice could not hold a
   // beat that did not move while offering a new one to a sink that was ready.
+  // An empty FIFO lets the staged beat fall through, which keeps the write
+  // stage out of the report latency.
   assign output_load = ~m_axis_tvalid | m_axis_tready;
   assign pop = output_load & (count != 3'd0);
+  assign leave = pop | bypass;
 
   lma_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (pop | reset),
+    .enable      (leave | reset),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  always_comb begin
+    output_beat = stage_beat & {BEAT_BITS{output_select[DEPTH]}};
+    for (int i = 0; i < DEPTH; i++)
+      output_beat = output_beat | (entry[i] & {BEAT_BITS{output_select[i]}});
+  end
+
   always_ff @(posedge output_clk)
-    {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= entry[read_pointer];
+    {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= output_beat;
 
   always_ff @(posedge clk)
-    m_axis_tvalid <= port_enable & (~output_load | (count != 3'd0));
+    m_axis_tvalid <= port_enable & (~output_load | (count != 3'd0) | stage_push);
 
-  assign empty = (count == 3'd0) & ~m_axis_tvalid;
+  assign empty = (count == 3'd0) & ~stage_valid & ~m_axis_tvalid;
+
+  // CHECKS
+  // The select is all zero only before the first reset.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (output_select != '0)
+    |-> output_select == ((count != 3'd0) ? (DEPTH + 1)'(1) << read_pointer : (DEPTH + 1)'(1) << DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(push & (count == 3'(DEPTH))));
 
 endmodule

@@ -1,7 +1,6 @@
 // Literal table lookup and compare of the candidates, one lookup per cycle.
 module lma_cluster_verify
   import lma_pkg::*;
-  import lma_h3_pkg::*;
 (
   input  logic                         clk,
   input  logic                         reset,
@@ -17,7 +16,7 @@ module lma_cluster_verify
   input  logic [1:0]                   lookup_class,
   input  logic [127:0]                 lookup_context,
   input  logic [4:0]                   lookup_length,
-  input  logic [1:0][7:0]              seed,
+  input  logic [1:0][1:0][3:0][7:0]    lookup_part,    // set address parts by [half][choice][key bytes]
 
   // TABLE ACCESS
   input  logic                         table_read,
@@ -38,13 +37,8 @@ module lma_cluster_verify
   output logic                         busy
 );
 
-  logic [65:0]          key_low;
-  logic [65:0]          key_middle;
-  logic [65:0]          key_high;
-  logic                 middle_used;
-  logic                 high_used;
-  logic [1:0][1:0][7:0] set_address;   // [half][choice]
-  logic [1:0][7:0]      lookup_set;
+  logic [1:0][1:0][7:0] lookup_set;     // [half][choice]
+  logic [1:0][7:0]      issue_set;
   logic [1:0]           lookup_compare;
   logic [1:0][7:0]      sram_address;
   logic                 table_access;
@@ -66,9 +60,10 @@ module lma_cluster_verify
   logic [15:0]          compare_flow;
   logic [15:0]          compare_offset;
   logic [1:0]           compare_class;
-  logic [127:0]         compare_context;
-  logic [4:0]           compare_length;
   logic [1:0]           compare_half;
+  logic [1:0][1:0]      half_class;
+  logic [1:0][127:0]    half_context;
+  logic [1:0][4:0]      half_length;
   logic                 compare_clk;
 
   logic [1:0][3:0][127:0] bytes_sram;
@@ -77,42 +72,24 @@ module lma_cluster_verify
   logic [7:0][RULE_BITS-1:0] rule;
 
   // SET ADDRESSES
-  // The set hashes are linear, so bytes 4 and 5 and bytes 6 and 7 are hashed
-  // apart and added for the classes whose window holds them. This keeps the
-  // class decode off the head of the XOR trees.
-  assign key_low = {lookup_class, 32'd0, lookup_context[31:0]};
-  assign key_middle = {18'd0, lookup_context[47:32], 32'd0};
-  assign key_high = {2'd0, lookup_context[63:48], 48'd0};
-  assign middle_used = lookup_class != CLASS_4;
-  assign high_used = lookup_class == CLASS_8;
-
-  assign set_address[0][0] = set_hash_h0c0(key_low)
-                           ^ ({8{middle_used}} & (set_hash_h0c0(key_middle) ^ set_hash_h0c0('0)))
-                           ^ ({8{high_used}} & (set_hash_h0c0(key_high) ^ set_hash_h0c0('0)));
-  assign set_address[0][1] = set_hash_h0c1(key_low)
-                           ^ ({8{middle_used}} & (set_hash_h0c1(key_middle) ^ set_hash_h0c1('0)))
-                           ^ ({8{high_used}} & (set_hash_h0c1(key_high) ^ set_hash_h0c1('0)))
-                           ^ seed[0];
-  assign set_address[1][0] = set_hash_h1c0(key_low)
-                           ^ ({8{middle_used}} & (set_hash_h1c0(key_middle) ^ set_hash_h1c0('0)))
-                           ^ ({8{high_used}} & (set_hash_h1c0(key_high) ^ set_hash_h1c0('0)));
-  assign set_address[1][1] = set_hash_h1c1(key_low)
-                           ^ ({8{middle_used}} & (set_hash_h1c1(key_middle) ^ set_hash_h1c1('0)))
-                           ^ ({8{high_used}} & (set_hash_h1c1(key_high) ^ set_hash_h1c1('0)))
-                           ^ seed[1];
+  for (genvar h = 0; h < 2; h++) begin : gen_set
+    for (genvar c = 0; c < 2; c++) begin : gen_choice
+      assign lookup_set[h][c] = lookup_part[h][c][0] ^ lookup_part[h][c][1] ^ lookup_part[h][c][2] ^ lookup_part[h][c][3];
+    end
+  end
 
   // A half that the first lookup already read at the same set is left out of
   // the second, so that one literal is not reported twice for one position.
   for (genvar h = 0; h < 2; h++) begin : gen_address
-    assign lookup_set[h] = lookup_choice ? set_address[h][1] : set_address[h][0];
-    assign lookup_compare[h] = ~(lookup_second & (set_address[h][0] == set_address[h][1]));
+    assign issue_set[h] = lookup_choice ? lookup_set[h][1] : lookup_set[h][0];
+    assign lookup_compare[h] = ~(lookup_second & (lookup_set[h][0] == lookup_set[h][1]));
   end
 
   // TABLES
   assign table_access = table_read | table_write_bytes | table_write_meta;
 
   for (genvar h = 0; h < 2; h++) begin : gen_half
-    assign sram_address[h] = table_access ? table_set : lookup_set[h];
+    assign sram_address[h] = table_access ? table_set : issue_set[h];
 
     for (genvar w = 0; w < 4; w++) begin : gen_way
       logic target;
@@ -193,6 +170,8 @@ module lma_cluster_verify
   end
 
   // COMPARE STAGE
+  // Each half takes its own copy of the class, context and length, so that
+  // neither copy has to fan out across the whole table.
   lma_clock_gate u_compare_gate (
     .clk         (clk),
     .enable      (first_valid | reset),
@@ -206,9 +185,15 @@ module lma_cluster_verify
     compare_flow <= first_flow;
     compare_offset <= first_offset;
     compare_class <= first_class;
-    compare_context <= first_context;
-    compare_length <= first_length;
     compare_half <= first_compare;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : gen_context
+    always_ff @(posedge compare_clk) begin
+      half_class[h] <= first_class;
+      half_context[h] <= first_context;
+      half_length[h] <= first_length;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -242,22 +227,20 @@ module lma_cluster_verify
         length_class = CLASS_8;
       else if (length >= 4'd5)
         length_class = CLASS_6;
-      else if (length >= 4'd3)
-        length_class = CLASS_4;
       else
-        length_class = 2'd3;
+        length_class = CLASS_4;
     end
 
     assign byte_used = ~(16'hfffe << length);
 
     for (genvar j = 0; j < 16; j++) begin : gen_byte
-      assign byte_equal[j] = (bytes_read[i / 4][i % 4][8 * j +: 8] == compare_context[8 * j +: 8]) | ~byte_used[j];
+      assign byte_equal[j] = (bytes_read[i / 4][i % 4][8 * j +: 8] == half_context[i / 4][8 * j +: 8]) | ~byte_used[j];
     end
 
     assign match[i] = entry[15]
                     & compare_half[i / 4]
-                    & (length_class == compare_class)
-                    & ({1'b0, length} < compare_length)
+                    & (length_class == half_class[i / 4])
+                    & ({1'b0, length} < half_length[i / 4])
                     & (&byte_equal);
   end
 
