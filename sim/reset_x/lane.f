@@ -1,0 +1,3 @@
+sim/models/fakeram_256x64.v
+sim/models/ICGx1_ASAP7_75t_R.v
+sim/reset_x/lma_lane_reset_x_tb.sv
