@@ -1,0 +1,1 @@
+read_rule_lef $::env(RULE_LEF)
