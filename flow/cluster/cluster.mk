@@ -1,8 +1,8 @@
 # CLUSTER LAYOUT
 # Included by the top Makefile, after its CLUSTER variables. The four lanes are placed as
 # the lane's abstract, so its LEF and slow-corner Liberty are inputs of every stage.
-CLUSTER_LANE_LEF ?= $(LANE_DIR)/lma_lane.lef
-CLUSTER_LANE_LIB ?= $(LANE_DIR)/lma_lane.lib
+CLUSTER_LANE_LEF ?= $(LANE_DIR)/views/lma_lane.lef
+CLUSTER_LANE_LIB ?= $(LANE_DIR)/views/lma_lane_slow.lib
 CLUSTER_FUNC_SDC = constraints/lma_cluster_func.sdc
 CLUSTER_VIEWS = $(CLUSTER_LANE_LEF) $(CLUSTER_LANE_LIB)
 CLUSTER_ENV = DESIGN_TOP=lma_cluster SDC=$(CLUSTER_FUNC_SDC) OUT_DIR=$(CLUSTER_DIR) \

@@ -1,0 +1,40 @@
+# One corner a session: with several loaded, every timing view would take the slow
+# corner's clock-to-output, which hides hold misses at the cluster.
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir/sdc
+
+# VIEW CONSTRAINTS
+# The timing model would count the driving cell on the clock port into every arc, so the
+# views are written from a copy of the constraints without set_driving_cell.
+foreach path [list $::env(SDC) [file join [file dirname $::env(SDC)] lma_common.sdc]] {
+  set stream [open $path]
+  set lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*set_driving_cell\s}]
+  close $stream
+  set stream [open $views_dir/sdc/[file tail $path] w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+}
+set ::env(SDC) $views_dir/sdc/[file tail $::env(SDC)]
+set ::env(CORNERS) $corner
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/lma_lane_$corner.spef
+read_spef $views_dir/lma_lane_$corner.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# TIMING VIEW
+report_checks -path_delay max -format end -digits 1
+report_checks -path_delay min -format end -digits 1
+write_timing_model -library_name lma_lane_$corner -cell_name lma_lane $views_dir/lma_lane_$corner.lib
+
+# LAYOUT VIEW AND NETLIST
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/lma_lane.lef
+  write_verilog $views_dir/lma_lane.v
+}
