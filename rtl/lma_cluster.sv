@@ -126,6 +126,7 @@ module lma_cluster
   logic        readback_write;
   logic [63:0] readback_data;
   logic        readback_last;
+  logic [2:0]  report_reserved;
   logic        report_empty;
 
   // RESET STAGES
@@ -225,7 +226,7 @@ module lma_cluster
     .readback_write    (readback_write),
     .readback_data     (readback_data),
     .readback_last     (readback_last),
-    .readback_space    (report_space)
+    .readback_reserved (report_reserved)
   );
 
   // LANES AND CANDIDATE BUFFERS
@@ -462,6 +463,7 @@ module lma_cluster
     .readback_write  (readback_write),
     .readback_data   (readback_data),
     .readback_last   (readback_last),
+    .reserved        (report_reserved),
     .m_axis_tdata    (m_axis_tdata),
     .m_axis_tuser    (m_axis_tuser),
     .m_axis_tlast    (m_axis_tlast),

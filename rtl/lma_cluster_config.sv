@@ -46,8 +46,10 @@ module lma_cluster_config
   output logic                        readback_write,
   output logic [63:0]                 readback_data,
   output logic                        readback_last,
-  input  logic                        readback_space
+  input  logic [2:0]                  readback_reserved  // report FIFO entries held
 );
+
+  localparam int REPORT_DEPTH = 4;   // entries of the report FIFO
 
   typedef enum logic [3:0] {
     IDLE,
@@ -78,7 +80,10 @@ module lma_cluster_config
   logic             bloom_read;
   logic [1:0]       wait_count;
   logic [LANES-1:0] rvalid;
-  logic [LANES-1:0][63:0] rdata;
+  logic [63:0]      bloom_word;      // read data of the lane being read
+  logic [127:0]     table_word;      // literal table word being read back
+  logic             table_word_load;
+  logic             table_word_clk;
   logic             low_clk;
   logic             high_clk;
   logic [LANES-1:0] lane_clk;
@@ -86,6 +91,14 @@ module lma_cluster_config
   logic             low_load;
   logic [63:0]      table_low;
   logic [63:0]      table_high;
+  logic             readback_space;
+  logic [2:0]       reserved_seen;
+  logic [1:0]       claim_history;   // claims of two and three cycles ago
+  logic             claim;
+  logic             write;
+  logic [63:0]      data;
+  logic             last;
+  logic             readback_clk;
 
   assign read_op = (opcode == OP_BLOOM_RD) | (opcode == OP_BYTES_RD) | (opcode == OP_META_RD) | (opcode == OP_SEED_RD);
   assign final_word = remaining == 11'd0;
@@ -130,7 +143,7 @@ module lma_cluster_config
           if (rvalid[read_lane])
             state <= final_word ? RELEASE : READ_ISSUE;
         READ_WAIT:
-          if (wait_count == 2'd1)
+          if (table_word_load)
             state <= READ_LOW;
         READ_LOW:
           if (readback_space)
@@ -252,10 +265,10 @@ module lma_cluster_config
     assign cfg_bank[k] = port_request[74:72];
     assign cfg_word[k] = port_request[71:64];
     assign cfg_wdata[k] = port_request[63:0];
-
-    always_ff @(posedge clk)
-      rdata[k] <= cfg_rdata[k];
   end
+
+  always_ff @(posedge clk)
+    bloom_word <= cfg_rdata[read_lane];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,43 +280,101 @@ module lma_cluster_config
     end
   end
 
+  // TABLE READ-BACK WORD
+  // The word is picked out of the table's read registers one cycle before it
+  // is sent, so that the read-back multiplexer below has few inputs. The read
+  // registers hold it from the third cycle after the issue.
+  assign table_word_load = (state == READ_WAIT) & (wait_count == 2'd2);
+
+  lma_clock_gate u_table_word_gate (
+    .clk         (clk),
+    .enable      (table_word_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (table_word_clk)
+  );
+
+  always_ff @(posedge table_word_clk)
+    table_word <= (opcode == OP_META_RD) ? {64'd0, meta_read[address[8]]} : bytes_read[address[10]][address[9:8]];
+
   // READ-BACK
   always_comb begin
-    readback_claim = 1'b0;
-    readback_write = 1'b0;
-    readback_last = 1'b0;
-    readback_data = table_data[63:0];
+    claim = 1'b0;
+    write = 1'b0;
+    last = 1'b0;
+    data = table_data[63:0];
     case (state)
       READ_HEADER: begin
-        readback_claim = readback_space;
-        readback_write = readback_space;
+        claim = readback_space;
+        write = readback_space;
       end
       READ_ISSUE: begin
-        readback_claim = readback_space & ((opcode == OP_SEED_RD) | (opcode == OP_BLOOM_RD));
-        readback_write = readback_space & (opcode == OP_SEED_RD);
-        readback_last = 1'b1;
-        readback_data = {48'd0, seed[1], seed[0]};
+        claim = readback_space & ((opcode == OP_SEED_RD) | (opcode == OP_BLOOM_RD));
+        write = readback_space & (opcode == OP_SEED_RD);
+        last = 1'b1;
+        data = {48'd0, seed[1], seed[0]};
       end
       READ_BLOOM: begin
-        readback_write = rvalid[read_lane];
-        readback_last = final_word;
-        readback_data = rdata[read_lane];
+        write = rvalid[read_lane];
+        last = final_word;
+        data = bloom_word;
       end
       READ_LOW: begin
-        readback_claim = readback_space;
-        readback_write = readback_space;
-        readback_last = final_word & (opcode == OP_META_RD);
-        readback_data = (opcode == OP_META_RD) ? meta_read[address[8]] : bytes_read[address[10]][address[9:8]][63:0];
+        claim = readback_space;
+        write = readback_space;
+        last = final_word & (opcode == OP_META_RD);
+        data = table_word[63:0];
       end
       READ_HIGH: begin
-        readback_claim = readback_space;
-        readback_write = readback_space;
-        readback_last = final_word;
-        readback_data = bytes_read[address[10]][address[9:8]][127:64];
+        claim = readback_space;
+        write = readback_space;
+        last = final_word;
+        data = table_word[127:64];
       end
       default: begin
       end
     endcase
+  end
+
+  // READ-BACK SPACE
+  // The read-back beats reach the report FIFO's reservation two register stages
+  // later, and its count comes back through one more, because the decoder and
+  // the report block stand at opposite ends of the spine. A claim is therefore
+  // counted here for three cycles before the returned count shows it. Freed
+  // entries are seen late as well, which only slows read-back a little.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved_seen <= '0;
+      claim_history <= '0;
+    end else begin
+      reserved_seen <= readback_reserved;
+      claim_history <= {claim_history[0], readback_claim};
+    end
+  end
+
+  assign readback_space = reserved_seen + 3'(readback_claim) + 3'(claim_history[0]) + 3'(claim_history[1])
+                          < 3'(REPORT_DEPTH);
+
+  // READ-BACK REGISTERS
+  lma_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (write | reset),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    readback_data <= data;
+    readback_last <= last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      readback_claim <= 1'b0;
+      readback_write <= 1'b0;
+    end else begin
+      readback_claim <= claim;
+      readback_write <= write;
+    end
   end
 
   // CHECKS

@@ -18,6 +18,7 @@ module lma_cluster_report (
   input  logic        readback_write,
   input  logic [63:0] readback_data,
   input  logic        readback_last,
+  output logic [2:0]  reserved,          // entries held by lookups and read-back
 
   // STREAM PINS
   output logic [63:0] m_axis_tdata,
@@ -51,22 +52,53 @@ module lma_cluster_report (
   logic [2:0]                      count;
   logic [2:0]                      count_next;
   logic [DEPTH:0]                  output_select; // one-hot: entry i, or the stage at DEPTH
-  logic [2:0]                      reserved;
+  logic                            readback_claimed;
+  logic                            readback_valid;
+  logic [63:0]                     readback_beat;
+  logic                            readback_final;
+  logic                            readback_clk;
   logic [BEAT_BITS-1:0]            output_beat;
   logic                            output_load;
   logic                            output_clk;
 
+  // READ-BACK STAGE
+  // Read-back comes from the decoder at the far end of the spine, so it is
+  // registered here once more before it meets the compare results.
+  lma_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (readback_write | reset),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    readback_beat <= readback_data;
+    readback_final <= readback_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      readback_claimed <= 1'b0;
+      readback_valid <= 1'b0;
+    end else begin
+      readback_claimed <= readback_claim;
+      readback_valid <= readback_write;
+    end
+  end
+
   // WRITE STAGE
   // Compare results and read-back beats are registered before they reach the
   // reservation counter and the FIFO entries, because the compare sits across
-  // the table from both. The stage is empty again after one cycle.
-  assign write = report_valid | readback_write;
+  // the table from both. The stage is empty again after one cycle. Read-back
+  // and compare results never meet here, since read-back only runs while the
+  // lookups are stopped, so the local read-back flag makes the choice.
+  assign write = report_valid | readback_valid;
 
   always_comb begin
-    if (report_valid)
-      write_beat = {1'b1, report_rules, 1'b0, report_data};
+    if (readback_valid)
+      write_beat = {readback_final, 88'd0, 1'b1, readback_beat};
     else
-      write_beat = {readback_last, 88'd0, 1'b1, readback_data};
+      write_beat = {1'b1, report_rules, 1'b0, report_data};
   end
 
   lma_clock_gate u_stage_gate (
@@ -86,7 +118,7 @@ module lma_cluster_report (
       stage_drop <= 1'b0;
     end else begin
       stage_valid <= write;
-      stage_push <= (report_valid & report_match) | readback_write;
+      stage_push <= (report_valid & report_match) | readback_valid;
       stage_drop <= report_valid & ~report_match;
     end
   end
@@ -99,7 +131,7 @@ module lma_cluster_report (
     if (reset)
       reserved <= '0;
     else
-      reserved <= reserved + 3'(lookup_issue) + 3'(readback_claim) - 3'(leave) - 3'(stage_drop);
+      reserved <= reserved + 3'(lookup_issue) + 3'(readback_claimed) - 3'(leave) - 3'(stage_drop);
   end
 
   assign space = reserved != 3'(DEPTH);
@@ -176,12 +208,14 @@ module lma_cluster_report (
   always_ff @(posedge clk)
     m_axis_tvalid <= port_enable & (~output_load | (count != 3'd0) | stage_push);
 
-  assign empty = (count == 3'd0) & ~stage_valid & ~m_axis_tvalid;
+  assign empty = (count == 3'd0) & ~stage_valid & ~m_axis_tvalid & ~readback_valid & ~readback_claimed;
 
   // CHECKS
   // The select is all zero only before the first reset.
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (output_select != '0)
     |-> output_select == ((count != 3'd0) ? (DEPTH + 1)'(1) << read_pointer : (DEPTH + 1)'(1) << DEPTH));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(push & (count == 3'(DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(report_valid & readback_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= 3'(DEPTH));
 
 endmodule
