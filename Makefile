@@ -106,7 +106,7 @@ signoff-ci-cluster:
 	signoff run signoff/cluster.toml --only lock,design,bench --out build/signoff/ci-cluster
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
-    check-floorplan-lane check-floorplan-bad equiv-lane sim-checks xcheck-bad scan-lane-bad
+    check-floorplan-lane check-floorplan-bad equiv-lane sim-checks xcheck-bad scan-lane-bad contiguity-bad
 
 # EQUIVALENCE
 include tools/equiv.mk

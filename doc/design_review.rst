@@ -5,51 +5,110 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan added the cases
 S1 to S5. Each finding below names the test or run that covers it. Bench runs
 are the plusargs of the cluster bench (``tb/lma_cluster_tb.sv``) or the lane
-bench (``tb/lma_lane_tb.sv``); model tests are in ``tests/test_model.py``.
+bench (``tb/lma_lane_tb.sv``), model tests are in ``tests/test_model.py``, and
+runs are in ``runs/``.
 
-===  ==============================================================  ========  =================================================================  ==========================================
-id   failing case                                                    severity  fix                                                                covered by
-===  ==============================================================  ========  =================================================================  ==========================================
-R1   One set hash of the first 4 bytes over 512 x 4 ways leaves      serious   Four places per literal (two halves by two set hashes over the     model tests ``test_random_sets_placed``,
-     about 400 of 2,048 random literals unplaced, and five literals              class window); the Bloom word records the choice used; a lookup    ``test_shared_window_limit``; bench
-     starting "GET " cannot all be stored.                                       reads one set per half and compares 8 ways; the loader places by   ``+test=workload`` loads 2,048 literals
-                                                                                 maximum matching; at most 16 literals share a class window.
-R2   A class-8 hit retired before bytes 8 to 15 of a 16-byte          serious   Positions are hashed only when their 16 context bytes are present  bench ``+test=gap16``
-     literal had arrived, so a tvalid gap lost the match.                        or their segment has ended; context is captured at hashing.
-R3   Clearing the window at a segment start lost hits at the end     serious   No clearing; segment tags; no window crosses a segment; context     bench ``+test=segments``
-     of the previous segment, and cleared zeros or stale bytes                   cut at the segment end; a way matches only when L is at most the
-     gave false reports across flows.                                            context length.
-R4   A contiguous 1,500-byte segment on one lane holds the stream    serious   ``s_axis_lane_ready`` and the interleaving rule; a constant term   bench ``+test=workload`` (figure),
-     at 2.1 B/cycle, and a run of zero bytes sends every probe to                in each H3 class; merged probes.                                   ``+test=zeros`` (rate), ``+test=contiguous``
-     one bank word.
-R5   Ready arrives two registers late on ``in_`` and ``cand_``.      minor     Credit flow control on both lane streams.                          credit assertions in the RTL, every run
-R6   The kit's SRAM model ORs writes and drives X with ``ce_in``     serious   Own macro models with plain writes; read data used only the        lane bench Bloom read-back (a word written
-     low.                                                                        cycle after a read; tables written in full by the loader.          twice reads the second value); four-state
-                                                                                                                                                    reset simulation
-R7   A Bloom write behind lane 2's last beat changed a word that a    serious   Drain markers through every lane; the packet is applied when all   bench ``+test=barrier``
-     queued probe had still to read.                                             four are back and the verify pipeline is empty.
-R8   With the stall true at power-up the frozen stages never saw a   serious   Registered reset ORed into every clock-gate enable; equal reset    bench ``+test=reset_random``,
-     reset edge; unequal reset depth let a pre-reset candidate                   depth at both levels; minimum length derived.                      ``+test=reset_mid``
-     through.
-R9   A beat taken in the first cycle of reset was silently lost.     minor     Specified: that beat is discarded; the ready outputs are low from  bench ``+test=reset_beat``
-                                                                                 the next cycle until the logic leaves reset.
-R10  A port register on ``scan_en`` would become a scan flop.        minor     ``clk``, ``scan_en`` and the chain ends are not port-registered.    scan shift simulation (not yet built)
-R11  The ten table SRAMs did not fit the spine's east half.          serious   Spine sized from its macros (about 110 um high), table block      cluster floorplan and placement run,
-                                                                                 200 um at the east end, arbiter west of the centre.                global-route overflow recorded
-R12  A 40 ps early SRAM tap cannot meet the 55 ps derated hold at    serious   Early tap of at most 30 ps at SS plus hold cells on SRAM inputs.   first full pass (not yet run)
-     FF.
-R13  Spine capture registers clocked after the lane's port flops     serious   Capture side clocked no later than launch side; margins kept in    first full pass, projected ECO touch count
-     fail hold at 10 ps for about 944 bits, over the ECO allowance.              the base; ECO touch count held at 2%.                              (not yet run)
-R14  The 8-cycle latency fits only with a fall-through report FIFO.  minor     Fall-through FIFO.                                                 latency assertion in the cluster RTL
-S1   Fixed set hashes leave about one full literal set in 22         serious   An 8-bit seed per half, written by configuration, is XORed into    model test ``test_seed_retry``
-     without a complete placement, whatever the matching.                        choice 1's set address; the loader retries with other seeds.
-S2   One candidate matching three ways sent three beats, so later    serious   One report beat per lookup with every matching rule ID in          bench ``+test=multimatch``; latency
-     matches missed the 8-cycle limit.                                           ``m_axis_tuser``; the second lookup's beat leaves in cycle 8.      assertion in the cluster RTL
-S3   A drain marker entering the pipeline on arrival returned         serious   The marker returns only after every position that can be hashed    bench ``+test=tail``; lane bench
-     before the tail of a finished segment was hashed.                           (context present or segment ended) has retired; the barrier        ``+test=lane_drain``
-                                                                                 defines "before the packet" by that rule.
-S4   Both choices addressing one set in a half reported one          serious   A half whose set address equals the first lookup's is not          bench ``+test=duplicate``; model test
-     occurrence twice.                                                           compared in the second lookup.                                     ``test_duplicate_reported_once``
-S5   A data beat between a configuration packet's beats hangs the     serious   The interface states that a configuration packet's beats are      input-port assertion in the cluster RTL
-     input.                                                                      contiguous; the cluster asserts it.
-===  ==============================================================  ========  =================================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One set hash of the first 4 bytes over 512 x 4 ways leaves about 400 of 2,048 random literals unplaced, and five literals starting "GET " cannot all be stored.
+     - serious
+     - Four places per literal (two halves by two set hashes over the class window). The Bloom word records the choice used, a lookup reads one set per half and compares 8 ways, and the loader places by maximum matching. At most 16 literals share a class window.
+     - model tests ``test_random_sets_all_placed`` and ``test_seventeen_sharing_a_window``; bench ``+test=workload`` loads 2,048 literals
+   * - R2
+     - A class-8 hit retired before bytes 8 to 15 of a 16-byte literal had arrived, so a gap in the stream lost the match.
+     - serious
+     - Positions are hashed only when their 16 context bytes are present or their segment has ended, and the context is captured at hashing.
+     - bench ``+test=gap16+multimatch+duplicate``
+   * - R3
+     - Clearing the window at a segment start lost hits at the end of the previous segment, and cleared zeros or stale bytes gave false reports across flows.
+     - serious
+     - No clearing. Segment tags, no window crosses a segment, context cut at the segment end, and a way matches only when L is at most the context length.
+     - bench ``+test=segments+tail``; lane bench ``+test=lane_segments``
+   * - R4
+     - A contiguous 1,500-byte segment on one lane holds the stream at 2.1 B/cycle, and a run of zero bytes sends every probe to one bank word.
+     - serious
+     - ``s_axis_lane_ready`` and the interleaving rule, a constant term in each H3 class, and merged identical probes.
+     - bench ``+test=workload`` (7.86 B/cycle), ``+test=zeros`` (rate check), ``+test=contiguous``
+   * - R5
+     - Ready arrives two registers late on ``in_`` and ``cand_``.
+     - minor
+     - Credit flow control on both lane streams.
+     - credit assertions in the RTL, in every run; lane bench ``+credit=random``
+   * - R6
+     - The kit's SRAM model ORs writes and drives X with ``ce_in`` low.
+     - serious
+     - Own macro models with plain writes; read data used only in the cycle after a read; every table word written by the loader.
+     - lane bench (a word written twice reads back the second value); four-state reset check ``make xcheck-cluster``
+   * - R7
+     - A Bloom write behind lane 2's last beat changed a word that a queued probe had still to read.
+     - serious
+     - Drain markers through every lane; the packet is applied when all four are back and the verify pipeline is empty.
+     - bench ``+test=barrier``
+   * - R8
+     - With the stall true at power-up the frozen stages never saw a reset edge, and unequal reset depth let a pre-reset candidate through.
+     - serious
+     - Registered reset ORed into every clock-gate enable, equal reset depth at both levels, minimum length derived.
+     - bench ``+test=reset_random``, ``+test=reset_mid``; lane bench ``+test=lane_reset``
+   * - R9
+     - A beat taken in the first cycle of reset was silently lost.
+     - minor
+     - Specified: that beat is discarded, and the ready outputs are low from the next cycle until the logic leaves reset.
+     - bench ``+test=reset_beat``
+   * - R10
+     - A port register on ``scan_en`` would become a scan flop.
+     - minor
+     - ``clk``, ``scan_en`` and the chain ends are not port-registered.
+     - scan shift simulation ``make scan-lane`` (lane); the cluster's chains are not simulated yet
+   * - R11
+     - The ten table SRAMs did not fit the spine's east half.
+     - serious
+     - Spine sized from its macros (110 um high), table block of 197 um at the east end, arbiter west of the centre.
+     - runs 2, 4 and 5: global route with no overflow
+   * - R12
+     - A 40 ps early SRAM tap cannot meet the 55 ps derated hold at FF.
+     - serious
+     - Early tap of at most 30 ps at SS plus hold cells on the SRAM inputs.
+     - run 3 (lane: taps 8 to 15 ps early, hold into SRAMs +21.3 ps at FF); the cluster's tree is not built yet
+   * - R13
+     - Spine capture registers clocked after the lane's port flops fail hold at 10 ps for about 944 bits, over the ECO allowance.
+     - serious
+     - Capture side clocked no later than launch side, margins kept in the base, ECO touch count held at 2%.
+     - not yet run: needs the cluster's tree and the projected ECO touch count
+   * - R14
+     - The 8-cycle latency fits only with a fall-through report FIFO.
+     - minor
+     - Fall-through report FIFO.
+     - latency assertion in ``rtl/lma_cluster.sv``, exercised by ``+test=config``
+   * - S1
+     - Fixed set hashes leave about one full literal set in 22 without a complete placement, whatever the matching.
+     - serious
+     - An 8-bit seed per half, written by configuration and kept through reset, is XORed into choice 1's set address, and the loader retries with other seeds.
+     - model test ``test_seed_retry_places_a_set_that_fails_with_seeds_zero``; bench ``+test=config`` (seed write and read-back)
+   * - S2
+     - One candidate matching three ways sent three beats, so later matches missed the 8-cycle limit.
+     - serious
+     - One report beat per lookup with every matching rule ID in ``m_axis_tuser``. The second lookup's beat leaves in cycle 8.
+     - bench ``+test=gap16+multimatch+duplicate``; model test ``test_multimatch_one_beat_three_rules``; latency assertion
+   * - S3
+     - A drain marker that entered the pipeline on arrival returned before the tail of a finished segment was hashed.
+     - serious
+     - The marker returns only after every position that can be hashed has retired, and the barrier defines "before the packet" by that rule.
+     - bench ``+test=segments+tail``; lane bench ``+test=lane_drain``; model tests ``test_open_segment_positions_split_at_sixteen_bytes`` and ``test_report_follows_the_barrier``
+   * - S4
+     - Both choices addressing one set in a half reported one occurrence twice.
+     - serious
+     - A half whose set address equals the first lookup's is not compared in the second lookup.
+     - bench ``+test=gap16+multimatch+duplicate``; model test ``test_duplicate_reports_once_per_occurrence``
+   * - S5
+     - A data beat between a configuration packet's beats hangs the input.
+     - serious
+     - The interface note states that a configuration packet's beats are contiguous, and the cluster asserts it at its input.
+     - input assertion in ``rtl/lma_cluster_config.sv`` (seen to fire on such a stream, run 6); model test ``test_data_beat_inside_packet_is_an_error``

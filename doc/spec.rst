@@ -147,21 +147,28 @@ must leave within 8 cycles of ``cand_valid`` at the lane port, without
 contention. Each beat carries all matching rule IDs of its lookup, so a
 candidate gives at most two beats.
 
-========  ================================================  ==========
-cycle     stage                                             register
-========  ================================================  ==========
-0         ``cand_valid`` at the lane port                   lane output
-1         spine capture register                            spine
-2         candidate buffer head and round-robin grant       arbiter
-3         set hashes, SRAM address registered               verify
-4         SRAM read                                         macro
-5         read data registered                              verify
-6         8-way compare, report beat formed                 verify
-7         fall-through FIFO, ``m_axis_`` register slice     output
-========  ================================================  ==========
+========  ========================================================  ==========
+cycle     stage                                                     register
+========  ========================================================  ==========
+0         ``cand_valid`` at the lane port                           lane output
+1         spine capture register                                    spine
+2         buffer head, round-robin grant, set hashes in four parts  arbiter
+3         parts combined, first lookup reads all ten SRAMs          macro
+4         read data registered, second lookup reads                 verify
+5         8-way compare into the report write stage                 report
+6         fall-through into the ``m_axis_`` register                output
+7         first beat on ``m_axis_``
+========  ========================================================  ==========
 
 The second lookup of a candidate issues one cycle behind the first, so its
-beat leaves in cycle 8. The cluster asserts the bound in simulation.
+beat leaves in cycle 8. The set hashes are split by key bytes into four
+registered parts, so that the XOR trees straddle the arbiter register and the
+SRAM address path keeps only a 4-way XOR and two muxes across the 197 um
+table. The cluster asserts the bound in simulation.
+
+Read-back has no latency bound. Its data, valid and claim are registered at
+the decoder and again next to the report stage, because the decoder sits at
+the west end and the report stage at the east end.
 
 Reset
 ~~~~~
@@ -173,6 +180,31 @@ levels therefore leaves reset in the same cycle. The registered reset is ORed
 into every clock-gate enable, so frozen stages are reset too. The minimum
 length of 8 cycles is the 3 stages plus the longest pipeline that a reset must
 clear by valid bits alone, the 5 stages from the spine to the report slice.
+
+Outlines and cell counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave 25,584 cells for the lane (7,637 flops, 113 clock
+gates, 4,266 um2 of standard cells) and 24,884 for the cluster's own logic
+(12,966 flops). The cluster's count is well over the 17,000 estimate because
+of storage that the interface fixes: the four candidate buffers of 8 entries
+of about 190 bits with their spine registers hold about 6,100 flops, the four
+beat FIFOs of 8 beats about 2,700, and the read-data registers of the ten
+SRAMs 1,152.
+
+The lane's core holds the standard cells plus the 5,618 um2 of banks at 53%
+on the routed database. Scan flops are counted at their own size, and 15% is
+allowed for repair, hold cells and the tree, which added 12% at placement
+and 1.96% of hold cells after the tree. With an aspect of 1.5:1 and the bank
+row of four pairs (4 x (2 x 16.72 + 6) = 157.8 um) as the least width, this
+gives a core of 177.93 x 118.80 um and a die of 180.09 x 120.96 um. The routed
+lane sits at 52.5%.
+
+The cluster's die follows from the lanes and the spine: two lanes and the
+10.81 um channel give 373.19 um of width, and two lanes and the 110.16 um
+spine give 354.24 um of height (1.08 um margins included). The spine is the
+84 um table SRAMs plus two bands of about 13 um for the lane port registers
+and the westbound candidate wires.
 
 Timing budgets
 --------------
@@ -247,7 +279,7 @@ the core area, on the routed database.
 Lane
 ~~~~
 
-The lane targets 53% utilization at about 1.5:1. The long south edge faces the
+The lane targets 53% utilization at about 1.5:1 (177.93 x 118.80 um of core). The long south edge faces the
 spine and carries every port. The eight banks sit along the north edge as four
 mirrored pairs, each pair's pin edges facing a shared channel of about 6 um
 that holds no cells. The macros obstruct M1 to M4 only, so routes leave their

@@ -69,3 +69,16 @@ scan-lane-bad: scan-lane
 	! python3 sim/scan/chains.py $(SCAN_LANE_BAD)/lma_lane.v --header $(SCAN_LANE_BAD)/chains.svh
 	! ( $(call simulate_cells,lma_lane_scan_tb,$(SCAN_LANE_BAD)/sim.log,+incdir+$(SCAN_LANE_BAD) $(SCAN_LANE)/cells.v $(SCAN_LANE_BAD)/lma_lane.v -f sim/scan/lane.f); \
 	    $(call passed,lma_lane_scan_tb,$(SCAN_LANE_BAD)/sim.log,scan) )
+
+# CONFIGURATION PACKET CONTIGUITY
+# A data beat inside a configuration packet must trip the cluster's input assertion.
+CONTIGUITY_DIR = $(SIM_CHECK_DIR)/contiguity
+
+.PHONY: contiguity-bad
+contiguity-bad:
+	@mkdir -p $(CONTIGUITY_DIR)
+	$(call simulate,lma_cluster_contiguity_tb,$(CONTIGUITY_DIR)/sim.log,$(CLUSTER_FILES) -f sim/reset_x/cluster.f sim/contiguity/lma_cluster_contiguity_tb.sv); \
+	  status=$$?; grep -n 'lma_cluster_config' $(CONTIGUITY_DIR)/sim.log | head -3; \
+	  if [ $$status -eq 0 ] || ! grep -q 'lma_cluster_config.sv' $(CONTIGUITY_DIR)/sim.log; then \
+	    echo "contiguity-bad: the broken packet was not refused, see $(CONTIGUITY_DIR)/sim.log"; exit 1; fi; \
+	  echo "contiguity-bad: refused, as it must be"
