@@ -4,7 +4,7 @@ import pathlib
 import random
 
 import lma_packets as packets
-from lma_hash import bloom_fields, bloom_hash, bloom_probe, set_addresses
+from lma_hash import bloom_fields, bloom_hash, bloom_probe, choice_bits, set_addresses
 from lma_loader import class_window, load, random_literals, table_words
 from lma_model import Transfer, lane_candidates, simulate, tables_from_load
 from lma_packets import config_beats, data_beat, segment_beats
@@ -73,6 +73,26 @@ def conflict_bytes(generator, count, banks=(0, 1)):
                 best, best_score = value, score
             if score == 3:
                 break
+        data.append(best)
+    return bytes(data[8:])
+
+
+def loaded_bytes(generator, count, bank):
+    """Bytes whose new windows hash into one bank by a random number of classes, 1 to 3, so that the bank's
+    queue stays full while the mix of probes in each group varies."""
+    data = bytearray(random_bytes(generator, 8))
+    while len(data) < count + 8:
+        wanted = generator.choice((1, 2, 2, 3))
+        best = None
+        best_score = -1
+        for value in generator.sample(range(256), 256):
+            trial = data + bytes([value])
+            score = sum(bloom_fields(bloom_hash(bytes(trial[-k:])))[0] == bank for k in (4, 6, 8))
+            if score == wanted:
+                best = value
+                break
+            if score > best_score:
+                best, best_score = value, score
         data.append(best)
     return bytes(data[8:])
 
@@ -226,7 +246,12 @@ def case_reset():
     literals = random_literals(case.generator, 40)
     case.load(literals)
     lanes = random_segments(case, 3072, 40, 600, literals, 60)
-    case.send(interleave(case.generator, [lane_beats(lane, segments) for lane, segments in enumerate(lanes)]))
+    beats = [lane_beats(lane, segments) for lane, segments in enumerate(lanes)]
+
+    # a whole segment in one beat, for the beat taken as rst_n falls
+    short = min((literal for literal in literals if len(literal) <= 7), key=len)
+    beats[2] = segment_beats(2, case.flow(), b"\x5a" + short) + beats[2]
+    case.send(interleave(case.generator, beats))
     return case
 
 
@@ -389,6 +414,19 @@ def case_config():
     case.config(packets.read_packet(packets.BLOOM_RD, bloom_address, 1, lane_mask=0x0, tag=0xC006))
     case.config(packets.read_packet(packets.BLOOM_RD, bloom_address, 1, lane_mask=0xC, tag=0xC007))
 
+    # every bank of every lane written on its own and read back, then restored on all lanes
+    pairs = [bank * 256 + 255 for bank in (0, 2, 4, 6)]
+    for lane in range(4):
+        for address in pairs:
+            words = [0x1111_1111_1111_1111 * (lane + 1) ^ (address + index) << 40 for index in range(2)]
+            case.config(packets.write_packet(packets.BLOOM_WR, address, words, lane_mask=1 << lane))
+    for lane in range(4):
+        for address in pairs:
+            case.config(packets.read_packet(packets.BLOOM_RD, address, 2, lane_mask=1 << lane, tag=0xC100 + address))
+    for address in pairs:
+        words = [case.tables.bloom[0][address], case.tables.bloom[0][(address + 1) % 2048]]
+        case.config(packets.write_packet(packets.BLOOM_WR, address, words, lane_mask=0xF))
+
     # a segment open across packets
     open_flow = case.flow()
     case.send(segment_beats(3, open_flow, random_bytes(generator, 6) + b"ordered-after" + b"xy", last=False))
@@ -416,8 +454,51 @@ def case_config():
     return case
 
 
+def literal_run(generator, pool, count, ending):
+    """Literals back to back after a few random bytes, the last one ending 0 to 7 bytes before the segment end."""
+    data = random_bytes(generator, generator.randint(0, 6))
+    for _ in range(count):
+        data += generator.choice(pool)
+    return data + generator.choice(ending) + random_bytes(generator, generator.randint(0, 7))
+
+
+def case_dense():
+    case = ClusterCase("dense", 13)
+    literals = random_literals(case.generator, 2048)
+    case.load(literals)
+    generator = case.generator
+    second = [literal for literal in literals if case.placement(literal).choice == 1]
+    long = [literal for literal in literals if len(literal) >= 8]
+
+    # queues of one bank at a time, every bank on every lane
+    blocks = [loaded_bytes(generator, 320, bank) for bank in range(8)]
+    case.send(round_robin([lane_beats(lane, [(case.flow(), blocks[(bank + 2 * lane) % 8]) for bank in range(8)])
+                           for lane in range(4)]))
+
+    # literals back to back, so that every bank, slot and probe unit of a lane sees hits of both choices
+    pool = literals + second * 3
+    lanes = [[(case.flow(), literal_run(generator, pool, generator.randint(2, 12), long)) for _ in range(200)]
+             for _ in range(4)]
+    case.send(round_robin([lane_beats(lane, segments) for lane, segments in enumerate(lanes)]))
+
+    # with the choice 1 Bloom bits left out, literals placed under choice 1 are missed
+    first_only = [0] * 2048
+    for index, spot in case.result.placements.items():
+        if spot.choice == 0:
+            address, i0, i1 = bloom_probe(class_window(literals[index]))
+            first_only[address] |= choice_bits(i0, i1, 0)
+    case.config(packets.write_packet(packets.BLOOM_WR, 0, first_only, lane_mask=0xF, tag=0xD001))
+    lanes = [[(case.flow(), literal_run(generator, second, generator.randint(4, 12), second)) for _ in range(120)]
+             for _ in range(4)]
+    case.send(round_robin([lane_beats(lane, segments) for lane, segments in enumerate(lanes)]))
+    case.config(packets.write_packet(packets.BLOOM_WR, 0, case.tables.bloom[0], lane_mask=0xF, tag=0xD002))
+    case.send(round_robin([lane_beats(lane, [(case.flow(), literal_run(generator, second, 8, long))])
+                           for lane in range(4)]))
+    return case
+
+
 CLUSTER_CASES = [case_workload, case_config, case_backpressure, case_gap16, case_segments, case_zeros,
-                 case_contiguous, case_barrier, case_tail, case_multimatch, case_duplicate, case_reset]
+                 case_contiguous, case_barrier, case_tail, case_multimatch, case_duplicate, case_reset, case_dense]
 
 
 # LANE CASES
@@ -485,6 +566,8 @@ def case_lane_conflicts():
             data = plant(case.generator, data, case.generator.choice(literals))
         case.segment(data)
     case.segment(conflict_bytes(case.generator, 150, banks=(3,)))
+    for bank in range(8):
+        case.segment(loaded_bytes(case.generator, 64, bank))
     return case
 
 
@@ -560,7 +643,23 @@ def case_lane_drain():
     return case
 
 
-LANE_CASES = [case_lane_conflicts, case_lane_merge, case_lane_segments, case_lane_order, case_lane_drain]
+def case_lane_hold():
+    """Exactly as many candidates as the cluster's buffer holds, then bytes without a hit, so that the
+    lane must scan them with every candidate credit held back."""
+    case = LaneCase("lane_hold", 26)
+    generator = case.generator
+    while True:
+        literals = random_literals(generator, 8)
+        case.load(literals)
+        data = b"".join(literals) + random_bytes(generator, 400)
+        case.transfers = []
+        case.segment(data)
+        if len(lane_candidates(case.transfers, case.bloom)) == 8:
+            return case
+
+
+LANE_CASES = [case_lane_conflicts, case_lane_merge, case_lane_segments, case_lane_order, case_lane_drain,
+              case_lane_hold]
 
 
 def main():
