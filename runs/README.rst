@@ -16,6 +16,7 @@ run   commit   level     stage reached         WNS      TNS     hold    overflow
 4     e0c4ed8  cluster   global route          -209.6   -3940   --      0/0/0     --     --      ``004-cluster-spine-timing.rst``
 5     b3459a9  cluster   global route, repair  -22.8    -22.8   --      0/0/0     --     --      ``004-cluster-spine-timing.rst``
 6     b3459a9  cluster   RTL simulation        --       --      --      --        --     --      ``006-s5-contiguity-assertion.rst``
+7     dd05735  lane      sign-off PASS         +54.8    0       +7.7    0/0/0     0      5,480   ``007-lane-signoff-pass.rst``
 ====  =======  ========  ====================  =======  ======  ======  ========  =====  ======  ====================================
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
