@@ -100,10 +100,10 @@ test-model:
 
 # CONTINUOUS INTEGRATION
 signoff-ci-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/signoff/ci-lane
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lane
 
 signoff-ci-cluster:
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants --out build/signoff/ci-cluster
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-cluster
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
     check-floorplan-lane check-floorplan-bad equiv-lane sim-checks xcheck-bad scan-lane-bad contiguity-bad
