@@ -7,17 +7,97 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
 (no fill, decap or taps) in um2. A record of each run is beside this file, and
 ``signoff.csv`` holds the figures that sign-off's ``record`` check compares.
 
-====  =======  ========  ====================  =======  ======  ======  ========  =====  ======  ====================================
-run   commit   level     stage reached         WNS      TNS     hold    overflow  DRC    area    record
-====  =======  ========  ====================  =======  ======  ======  ========  =====  ======  ====================================
-1     4827619  lane      placed                +42.2    0       +20.6   not run   --     5,270   ``001-lane-first-placement.rst``
-2     2e7640c  cluster   global route (stub)   -220.6   -13204  --      0/0/0     --     --      ``002-cluster-first-placement.rst``
-3     d0e10d9  lane      routed, GDS, sign-off +54.8    0       +7.7    0/0/0     0      5,480   ``003-lane-route-signoff.rst``
-4     e0c4ed8  cluster   global route          -209.6   -3940   --      0/0/0     --     --      ``004-cluster-spine-timing.rst``
-5     b3459a9  cluster   global route, repair  -22.8    -22.8   --      0/0/0     --     --      ``004-cluster-spine-timing.rst``
-6     b3459a9  cluster   RTL simulation        --       --      --      --        --     --      ``006-s5-contiguity-assertion.rst``
-7     dd05735  lane      sign-off PASS         +54.8    0       +7.7    0/0/0     0      5,480   ``007-lane-signoff-pass.rst``
-====  =======  ========  ====================  =======  ======  ======  ========  =====  ======  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - 4827619
+     - lane
+     - placed
+     - +42.2
+     - 0
+     - +20.6
+     - not run
+     - --
+     - 5,270
+     - ``001-lane-first-placement.rst``
+   * - 2
+     - 2e7640c
+     - cluster
+     - global route (stub lane)
+     - -220.6
+     - -13,204
+     - --
+     - 0/0/0
+     - --
+     - --
+     - ``002-cluster-first-placement.rst``
+   * - 3
+     - d0e10d9
+     - lane
+     - routed, GDS, sign-off OPEN
+     - +54.8
+     - 0
+     - +7.7
+     - 0/0/0
+     - 0
+     - 5,480
+     - ``003-lane-route-signoff.rst``
+   * - 4
+     - e0c4ed8
+     - cluster
+     - global route
+     - -209.6
+     - -3,940
+     - --
+     - 0/0/0
+     - --
+     - --
+     - ``004-cluster-spine-timing.rst``
+   * - 5
+     - b3459a9
+     - cluster
+     - global route and repair
+     - -22.8
+     - -22.8
+     - --
+     - 0/0/0
+     - --
+     - --
+     - ``004-cluster-spine-timing.rst``
+   * - 6
+     - b3459a9
+     - cluster
+     - RTL simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``006-s5-contiguity-assertion.rst``
+   * - 7
+     - dd05735
+     - lane
+     - sign-off PASS
+     - +54.8
+     - 0
+     - +7.7
+     - 0/0/0
+     - 0
+     - 5,480
+     - ``007-lane-signoff-pass.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows. Runs 2, 4 and 5 stop at global route, so
