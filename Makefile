@@ -113,3 +113,7 @@ include tools/equiv.mk
 
 # OWN SIMULATIONS
 include sim/sim.mk
+
+# OWN TIMING AND TARGET CHECKS
+include tools/sta.mk
+include checks/checks.mk

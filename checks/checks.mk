@@ -1,0 +1,113 @@
+# LAYOUT CHECKS
+# Included by the top Makefile after tools/sta.mk. They read the routed layouts that the
+# flow leaves in build/ and never rebuild them.
+CHECKS_DIR = build/checks
+CHECK_LANE_NETLIST = $(LANE_DIR)/6_final.v
+CHECK_LANE_DEF = $(LANE_DIR)/6_final.def
+CHECK_LANE_LEF = $(LANE_DIR)/views/lma_lane.lef
+CHECK_CLUSTER_NETLIST = $(CLUSTER_DIR)/6_final.v
+CHECK_CLUSTER_DEF = $(CLUSTER_DIR)/6_final.def
+CHECK_CLUSTER_SPEF = $(CHECKS_DIR)/lma_cluster.spef
+CHECK_LANE_IR = build/signoff/lane-*/report.json
+CHECK_CLUSTER_IR = build/signoff/cluster-*/report.json
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+ECO_SESSIONS = func_slow func_fast shift_fast
+
+.PHONY: flat-timing flat-timing-bad targets targets-bad eco-projection eco-projection-bad
+
+# $(call lane_session,MODE,CORNER,EXTRA SDC): the lane alone with its own SDC.
+# $(call flat_session,MODE,CORNER,CLUSTER SDC): the cluster with every lane linked flat.
+lane_session = FLOW_HOME=$(FLOW_HOME) CORNER=$(2) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+  LANE_SPEF=$(LANE_DIR)/views/lma_lane_$(2).spef SDC="constraints/lma_lane_$(1).sdc $(3)"
+flat_session = FLOW_HOME=$(FLOW_HOME) MODE=$(1) CORNER=$(2) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+  LANE_SPEF=$(LANE_DIR)/views/lma_lane_$(2).spef CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
+  CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) SDC="$(3)"
+
+# CLUSTER PARASITICS
+$(CHECK_CLUSTER_SPEF): $(CLUSTER_DIR)/6_final.odb checks/extract.tcl
+	@mkdir -p $(CHECKS_DIR)
+	FLOW_HOME=$(FLOW_HOME) DATABASE=$< SPEF=$@ EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
+	  $(call timing,checks/extract.tcl) > $(CHECKS_DIR)/extract.log 2>&1 || { rm -f $@; exit 1; }
+
+# FLAT TIMING
+# Every session runs, so that one miss does not hide the others' figures.
+flat-timing: $(CHECK_CLUSTER_SPEF)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  rm -f $(CHECKS_DIR)/flat/$$session.txt; \
+	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$$mode.sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
+	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/flat/$$session.log 2>&1 || status=1; \
+	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|insertion\|skew\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
+	done; exit $$status
+
+# A 600 ps clock and a lane without its SPEF must each fail.
+$(CHECKS_DIR)/bad/period_600.sdc: constraints/lma_cluster_func.sdc
+	@mkdir -p $(@D)
+	sed -e 's/^set period 909$$/set period 600/' \
+	  -e 's|\[file join \[file dirname \[info script\]\] lma_common.sdc\]|$(CURDIR)/constraints/lma_common.sdc|' $< > $@
+
+flat-timing-bad: $(CHECK_CLUSTER_SPEF) $(CHECKS_DIR)/bad/period_600.sdc
+	@if $(call flat_session,func,slow,$(CHECKS_DIR)/bad/period_600.sdc) MODE=period_600 SUMMARY=$(CHECKS_DIR)/bad/period_600.txt \
+	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/bad/period_600.log 2>&1; then \
+	  echo "flat-timing-bad: a 600 ps clock passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_DIR)/bad/period_600.log
+	@if $(call flat_session,func,fast,constraints/lma_cluster_func.sdc) MODE=no_lane2_spef SKIP_LANE_SPEF=u_lane2 \
+	    SUMMARY=$(CHECKS_DIR)/bad/no_lane2_spef.txt $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/bad/no_lane2_spef.log 2>&1; then \
+	  echo "flat-timing-bad: a lane without parasitics passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_DIR)/bad/no_lane2_spef.log
+	@echo "flat-timing-bad: both broken inputs failed as they must"
+
+# TARGETS
+# Insertion and skew come from the flat timing summaries, so flat-timing runs first.
+TARGETS_ARGS = --lane-lef $(CHECK_LANE_LEF) --cluster-def $(CHECK_CLUSTER_DEF) --cluster-ir '$(CHECK_CLUSTER_IR)' \
+  --flat $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat/$(session).txt)
+
+targets:
+	python3 checks/targets.py --lane-def $(CHECK_LANE_DEF) --lane-ir '$(CHECK_LANE_IR)' $(TARGETS_ARGS)
+
+# A lane DEF with every logic cell swapped to SLVT, and a lane report with 2% of drop.
+$(CHECKS_DIR)/bad/lane_slvt.def: $(CHECK_LANE_DEF)
+	@mkdir -p $(@D)
+	sed -E 's/^(    - [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)[LR] /\1SL /' $< > $@
+
+CHECK_LANE_IR_NEWEST = $(firstword $(shell ls -t $(CHECK_LANE_IR) 2>/dev/null))
+
+$(CHECKS_DIR)/bad/lane_ir/report.json: $(CHECK_LANE_IR_NEWEST)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["ir_drop_pct"] = 2.0; json.dump(r, open(sys.argv[2], "w"))' $< $@
+
+targets-bad: $(CHECKS_DIR)/bad/lane_slvt.def $(CHECKS_DIR)/bad/lane_ir/report.json
+	@python3 checks/targets.py --lane-def $(CHECKS_DIR)/bad/lane_slvt.def --lane-ir '$(CHECK_LANE_IR)' $(TARGETS_ARGS) \
+	  > $(CHECKS_DIR)/bad/lane_slvt.log; test $$? -ne 0
+	@grep '^lane .*SLVT share.*FAIL$$' $(CHECKS_DIR)/bad/lane_slvt.log
+	@python3 checks/targets.py --lane-def $(CHECK_LANE_DEF) --lane-ir $(CHECKS_DIR)/bad/lane_ir/report.json $(TARGETS_ARGS) \
+	  > $(CHECKS_DIR)/bad/lane_ir.log; test $$? -ne 0
+	@grep '^lane .*IR drop *2\.00%.*FAIL$$' $(CHECKS_DIR)/bad/lane_ir.log
+	@echo "targets-bad: both broken inputs failed as they must"
+
+# ECO PROJECTION
+# The lane is timed alone and flat, and the cluster's items come from the flat sessions.
+# $(call eco_sessions,SDC,DIR,SESSIONS)
+eco_sessions = mkdir -p $(2) && rm -f $(2)/*.txt && for session in $(3); do \
+	  mode=$${session%_*}; corner=$${session\#*_}; \
+	  $(call lane_session,$$mode,$$corner,$(1)) ECO_LIST=$(2)/lane_$$session.txt \
+	    $(call timing,checks/eco_projection.tcl) > $(2)/lane_$$session.log 2>&1 || exit 1; \
+	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$$mode.sdc $(1)) ECO_LIST=$(2)/flat_$$session.txt \
+	    $(call timing,checks/eco_projection.tcl) > $(2)/flat_$$session.log 2>&1 || exit 1; \
+	done
+
+eco-projection: $(CHECK_CLUSTER_SPEF)
+	@$(call eco_sessions,checks/eco_revision.sdc,$(CHECKS_DIR)/eco,$(ECO_SESSIONS))
+	python3 checks/eco_projection.py $(CHECKS_DIR)/eco/*.txt
+
+# A transition limit of 60 ps must take the count over the allowance.
+$(CHECKS_DIR)/bad/eco_tight.sdc: checks/eco_revision.sdc
+	@mkdir -p $(@D)
+	sed 's/^set_max_transition 120 /set_max_transition 60 /' $< > $@
+
+eco-projection-bad: $(CHECK_CLUSTER_SPEF) $(CHECKS_DIR)/bad/eco_tight.sdc
+	@$(call eco_sessions,$(CHECKS_DIR)/bad/eco_tight.sdc,$(CHECKS_DIR)/bad/eco,func_slow)
+	@if python3 checks/eco_projection.py $(CHECKS_DIR)/bad/eco/*.txt; then \
+	  echo "eco-projection-bad: a 60 ps limit passed"; exit 1; fi
+	@echo "eco-projection-bad: the tight limit failed as it must"
