@@ -98,6 +98,17 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 0
      - 5,480
      - ``007-lane-signoff-pass.rst``
+   * - 8
+     - f4e2190
+     - both, flat
+     - routed cluster with faults, flat timing
+     - -100.4
+     - -1,539.7
+     - +4.5
+     - --
+     - --
+     - --
+     - ``008-flat-timing-targets.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows. Runs 2, 4 and 5 stop at global route, so
