@@ -1,7 +1,8 @@
-source [file join [file dirname [info script]] .. load.tcl]
-read_liberty $::env(LANE_LIB)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
 set out_dir $::env(OUT_DIR)
-set_thread_count 8
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SCAN CHAIN ENDS
@@ -34,28 +35,34 @@ set_net_routing -layers M6-M7 [lmap net $scan_nets { get_nets [$net getName] }]
 # Overflow is kept, not fatal, so that its figures and the congestion report come out.
 global_route -allow_congestion -verbose -congestion_report_file $out_dir/5_1_grt_congestion.rpt
 
+# PORT BUDGETS
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+report_stage grt
 
 # REPAIR
-# Setup is repaired in functional mode, since the shift mode runs at a slow clock.
-# repair_design is left out here: on the global routes it buffers thousands of nets
-# that cross the lanes and the table, and the routes that they need then overflow.
-# Placement has repaired slew and capacitance already.
+# Setup and hold with the margins of the tree stage. repair_design is left out here: on
+# the global routes it buffers thousands of nets that cross the lanes and the table, and
+# the routes that they need then overflow. The tree stage has repaired slew and
+# capacitance already.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6 -max_buffer_percent 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_1_grt_congestion.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/5_1_grt_setup.rpt
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scene slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/5_1_grt_setup.rpt
+report_checks -path_delay min -scene fast -format full_clock_expanded -digits 1 > $out_dir/5_1_grt_hold.rpt
+report_stage grt_repaired
+report_sinks grt_repaired
+report_hold_cells grt_repaired
 
 # Failing endpoints by the modules of their start and end.
 proc module_of {pin} {
@@ -65,7 +72,7 @@ proc module_of {pin} {
   return [lindex [split $name ./] 0]
 }
 set failing [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   set key "[module_of [get_property $path_end startpoint]] -> [module_of [get_property $path_end endpoint]]"
   set slack [get_property $path_end slack]
   if {![dict exists $failing $key]} { dict set failing $key [list 0 0.0 0.0] }
@@ -79,6 +86,7 @@ foreach key [lsort [dict keys $failing]] {
 }
 close $stream
 
+unset_case_analysis [get_ports scan_en]
 write_db $out_dir/5_1_grt.odb
 write_def $out_dir/5_1_grt.def
 write_guides $out_dir/5_1_grt.guide
