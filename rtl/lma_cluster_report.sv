@@ -59,7 +59,6 @@ module lma_cluster_report (
   logic                            readback_clk;
   logic [BEAT_BITS-1:0]            output_beat;
   logic                            output_load;
-  logic                            output_clk;
 
   // READ-BACK STAGE
   // Read-back comes from the decoder at the far end of the spine, so it is
@@ -189,21 +188,17 @@ module lma_cluster_report (
   assign pop = output_load & (count != 3'd0);
   assign leave = pop | bypass;
 
-  lma_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (leave | reset),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
   always_comb begin
     output_beat = stage_beat & {BEAT_BITS{output_select[DEPTH]}};
     for (int i = 0; i < DEPTH; i++)
       output_beat = output_beat | (entry[i] & {BEAT_BITS{output_select[i]}});
   end
 
-  always_ff @(posedge output_clk)
-    {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= output_beat;
+  // A load enable, not a clock gate: m_axis_tready arrives late from across the
+  // spine, and a gate's enable would have to meet the earlier clock at the gate.
+  always_ff @(posedge clk)
+    if (leave | reset)
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= output_beat;
 
   always_ff @(posedge clk)
     m_axis_tvalid <= port_enable & (~output_load | (count != 3'd0) | stage_push);
