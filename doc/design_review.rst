@@ -76,12 +76,12 @@ runs are in ``runs/``.
      - A 40 ps early SRAM tap cannot meet the 55 ps derated hold at FF.
      - serious
      - Early tap of at most 30 ps at SS plus hold cells on the SRAM inputs.
-     - run 3 (lane: taps 8 to 15 ps early, hold into SRAMs +21.3 ps at FF); the cluster's tree is not built yet
+     - run 3 (lane: taps 8 to 15 ps early, hold into SRAMs +21.3 ps at FF); run 9 (cluster: three table SRAMs 33 to 37 ps early, still open)
    * - R13
      - Spine capture registers clocked after the lane's port flops fail hold at 10 ps for about 944 bits, over the ECO allowance.
      - serious
      - Capture side clocked no later than launch side, margins kept in the base, ECO touch count held at 2%.
-     - not yet run: needs the cluster's tree and the projected ECO touch count
+     - run 8: projected ECO touch count 0.01% of the lane and 0.66% of the cluster; flat hold +4.5 ps at FF. The capture-before-launch rule itself is not checked pin by pin
    * - R14
      - The 8-cycle latency fits only with a fall-through report FIFO.
      - minor

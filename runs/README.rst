@@ -110,6 +110,19 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - ``008-flat-timing-targets.rst``
 
+   * - 9
+     - a8caa0b
+     - cluster
+     - routed, GDS, sign-off FAIL
+     - -62.6
+     - -510
+     - +4.4
+     - 2 tracks
+     - 5,223
+     - 8,013
+     - ``009-cluster-route-signoff.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
-KLayout deck on 100 of 247 windows. Runs 2, 4 and 5 stop at global route, so
+KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
+deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
 they have no hold or DRC figure.
