@@ -122,6 +122,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 8,013
      - ``009-cluster-route-signoff.rst``
 
+   * - 10
+     - f2a4f9b
+     - lane
+     - sign-off PASS, record compared
+     - +54.8
+     - 0
+     - +7.7
+     - 0/0/0
+     - 0
+     - 5,480
+     - ``010-lane-signoff-final.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
