@@ -134,6 +134,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 5,480
      - ``010-lane-signoff-final.rst``
 
+   * - 11
+     - f2a4f9b
+     - cluster
+     - routed, --only routing, slack, electrical, ir
+     - +12.6 (scan out -32.4)
+     - --
+     - +8.3
+     - --
+     - 308
+     - --
+     - ``011-cluster-band-and-grid.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so

@@ -15,10 +15,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The M6 offset keeps the straps 2.9 um clear of both lane rows. At the old offset a pair
+# lay just under the north lanes' port edge, and wires into the lane pins on M5 tracks under
+# an M5 strap had no room left on M6 outside the lane.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 3.048
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default V6 and V8 arrays break the deck's cut spacing, so their pitch is set.
@@ -33,8 +36,10 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # TABLE GRID
 # The SRAMs' supply pins are M4 bars across each macro, reached by M5 straps over it.
+# With a halo of 0.5 um the rails next to the metadata SRAMs got no M1 to M5 vias and were
+# fed only from the channel's straps, 13 um away. At 0.3 um they get their vias.
 define_pdn_grid -name table -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.3 0.3 0.3 0.3}
 add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid table -layers {M4 M5}
 add_pdn_connect -grid table -layers {M5 M6}

@@ -8,6 +8,75 @@ set_thread_count 8
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# SOUTH BAND CAP
+# The half-0 SRAMs' pins sit low on their channel edges, and the read logic and hold
+# buffers behind them packed the band under the two west pairs beyond what the router
+# could clear. Every other row of that band is blocked, so that the global placer, the
+# legalizer and the repairs after the tree all see half its room. The legalizer takes a
+# partial blockage as a full one, so a density cap would empty the band instead.
+set block [ord::get_db_block]
+set band_x0 1e9
+set band_x1 0
+set band_y1 1e9
+set band_y0 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[string match fakeram_* [[$inst getMaster] getName]] && [regexp {gen_half\\?\[0\\?\]\.gen_way} [$inst getName]]} {
+    set band_x0 [expr {min($band_x0, [$box xMin])}]
+    set band_x1 [expr {max($band_x1, [$box xMax])}]
+    set band_y1 [expr {min($band_y1, [$box yMin])}]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "lma_lane" && [$box yMax] <= $band_y1} {
+    set band_y0 [expr {max($band_y0, [$box yMax])}]
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set band_x1 [expr {$band_x1 + round(6.0 * $units)}]
+
+# The legality check counts a fixed tap or end cap under any blockage, so each blocked row
+# is covered in the stretches between them.
+set site [expr {round(0.054 * $units)}]
+set band_fixed {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [$inst isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $band_x0 || [$box xMin] >= $band_x1 || [$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} continue
+  lappend band_fixed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set row_height [expr {round(0.270 * $units)}]
+set stretches 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < $band_y0 || [$row_box yMax] > $band_y1} continue
+  if {[$row_box xMax] <= $band_x0 || [$row_box xMin] >= $band_x1} continue
+  if {(([$row_box yMin] - $band_y0) / $row_height) % 2 == 0} continue
+  set fixed {}
+  foreach cell $band_fixed {
+    lassign $cell cell_x0 cell_x1 cell_y0 cell_y1
+    if {$cell_y0 < [$row_box yMax] && $cell_y1 > [$row_box yMin]} { lappend fixed [list $cell_x0 $cell_x1] }
+  }
+  set start [expr {max($band_x0, [$row_box xMin])}]
+  set end [expr {min($band_x1, [$row_box xMax])}]
+  foreach cell [concat [lsort -integer -index 0 $fixed] [list [list $end $end]]] {
+    lassign $cell cell_x0 cell_x1
+    set stretch_x0 [expr {$start + $site}]
+    set stretch_x1 [expr {min($cell_x0, $end) - $site}]
+    if {$stretch_x1 - $stretch_x0 >= 10 * $site} {
+      create_blockage -region [list [expr {double($stretch_x0) / $units}] \
+        [expr {double([$row_box yMin]) / $units}] [expr {double($stretch_x1) / $units}] \
+        [expr {double([$row_box yMax]) / $units}]]
+      incr stretches
+    }
+    set start [expr {max($start, $cell_x1)}]
+  }
+}
+puts [format "south band: x %.2f to %.2f um, y %.2f to %.2f um, %d blocked stretches" \
+  [expr {double($band_x0) / $units}] [expr {double($band_x1) / $units}] \
+  [expr {double($band_y0) / $units}] [expr {double($band_y1) / $units}] $stretches]
+
 # FIRST PLACEMENT
 global_placement -density 0.55
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
