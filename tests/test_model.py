@@ -18,7 +18,7 @@ from lma_loader import SETS, class_window, load, place, random_literals  # noqa:
 from lma_model import Tables, apply_packet, parse_stream, positions_by_epoch, simulate  # noqa: E402
 
 
-# HELPERS
+# COMMON STEPS
 
 def reports(expected):
     """Report beats as dicts, read-back beats left out."""
