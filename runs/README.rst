@@ -146,6 +146,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - ``011-cluster-band-and-grid.rst``
 
+   * - 12
+     - 070302d
+     - cluster
+     - routed, GDS, sign-off OPEN
+     - scan out -32.4
+     - -58.9
+     - +8.3
+     - --
+     - 308
+     - --
+     - ``012-cluster-signoff-open.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
