@@ -234,6 +234,13 @@ leaves each 482 ps inside after 27 ps of uncertainty, more than half of the
 period. A register next to the port needs about 60 ps (clock to output or
 setup plus a port buffer), so either side has over 300 ps in hand.
 
+A lane's scan chain ends are not registered at the spine: the west lanes'
+``scan_out`` wires cross the die to the east edge, about 195 um and 190 ps
+with their buffers, within the cluster's 40% scan budget. The lane therefore
+gives its ``scan_out`` ports 65% of the period outside (591 ps), which leaves
+909 - 591 - 27 = 291 ps inside after the lane's mean clock arrival and about
+60 ps in hand for that wire. Its scan inputs keep 40%.
+
 Clocking
 --------
 
