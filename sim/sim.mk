@@ -70,6 +70,87 @@ scan-lane-bad: scan-lane
 	! ( $(call simulate_cells,lma_lane_scan_tb,$(SCAN_LANE_BAD)/sim.log,+incdir+$(SCAN_LANE_BAD) $(SCAN_LANE)/cells.v $(SCAN_LANE_BAD)/lma_lane.v -f sim/scan/lane.f); \
 	    $(call passed,lma_lane_scan_tb,$(SCAN_LANE_BAD)/sim.log,scan) )
 
+# FINAL NETLISTS
+# The routed netlists are copied at the start of every run, because the layout can
+# rewrite them meanwhile, and never made here, because the layout is slow. The copy
+# drops every instance without connections (filler, decap and tap cells), since the
+# cell models have none of them.
+final_copy = if [ ! -f $(1) ]; then echo "$@: $(1) is missing, so the check cannot run"; exit 1; fi; \
+  mkdir -p $(dir $(2)) && sed -E '/^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\( *\); *$$/d' $(1) > $(2) && \
+  if ! grep -q '^endmodule' $(2); then echo "$@: $(1) ends early"; exit 1; fi; \
+  echo "$@: $(1) copied to $(2) without $$(( $$(wc -l < $(1)) - $$(wc -l < $(2)) )) unconnected instances"
+
+# $(call refused,TARGET,LOG,TAG): follows a run on a broken netlist. It passes only on
+# a non-zero exit with the run's own FAIL line, so that a run that cannot start does
+# not count as a fault found.
+refused = status=$$?; grep -E '^$(3)' $(2); \
+  if [ $$status -eq 0 ] || ! grep -Eq '^$(3)( [a-z_]+)?: FAIL' $(2); then echo "$(1): the broken netlist was not refused, see $(2)"; exit 1; fi
+
+# $(call scan_refused,TOP,DIR,TRACER_ARGUMENTS,FILES): both the tracer and the shift
+# must fail.
+define scan_refused
+	python3 sim/scan/chains.py $(3) --header $(2)/chains.svh > $(2)/chains.log 2>&1; \
+	  $(call refused,$@,$(2)/chains.log,chains)
+	$(call simulate_cells,$(1),$(2)/sim.log,+incdir+$(2) $(4)); \
+	  $(call refused,$@,$(2)/sim.log,scan)
+endef
+
+.PHONY: scan-lane-final scan-lane-final-bad scan-cluster scan-cluster-bad
+
+# The routed lane, with the lane's testbench.
+SCAN_LANE_FINAL = $(SIM_CHECK_DIR)/scan_lane_final
+SCAN_LANE_FINAL_BAD = $(SIM_CHECK_DIR)/scan_lane_final_bad
+
+scan-lane-final:
+	@$(call final_copy,$(LANE_DIR)/6_final.v,$(SCAN_LANE_FINAL)/lma_lane.v)
+	python3 sim/scan/cell_models.py $(CELL_MODEL_DIR) $(SCAN_LANE_FINAL)/cells.v
+	python3 sim/scan/chains.py $(SCAN_LANE_FINAL)/lma_lane.v --header $(SCAN_LANE_FINAL)/chains.svh; traced=$$?; \
+	  $(call simulate_cells,lma_lane_scan_tb,$(SCAN_LANE_FINAL)/sim.log,+incdir+$(SCAN_LANE_FINAL) $(SCAN_LANE_FINAL)/cells.v $(SCAN_LANE_FINAL)/lma_lane.v -f sim/scan/lane.f); \
+	  $(call passed,lma_lane_scan_tb,$(SCAN_LANE_FINAL)/sim.log,scan); exit $$traced
+
+# The copy has the first SI pin in it tied low.
+scan-lane-final-bad: scan-lane-final
+	@mkdir -p $(SCAN_LANE_FINAL_BAD)
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_LANE_FINAL)/lma_lane.v > $(SCAN_LANE_FINAL_BAD)/lma_lane.v
+	! cmp -s $(SCAN_LANE_FINAL)/lma_lane.v $(SCAN_LANE_FINAL_BAD)/lma_lane.v
+	$(call scan_refused,lma_lane_scan_tb,$(SCAN_LANE_FINAL_BAD),$(SCAN_LANE_FINAL_BAD)/lma_lane.v,\
+	  $(SCAN_LANE_FINAL)/cells.v $(SCAN_LANE_FINAL_BAD)/lma_lane.v -f sim/scan/lane.f)
+
+# The routed cluster with the routed lane in each of its four lane instances. The
+# tracer takes each lane chain from the lane's own netlist.
+SCAN_CLUSTER = $(SIM_CHECK_DIR)/scan_cluster
+SCAN_CLUSTER_BAD = $(SIM_CHECK_DIR)/scan_cluster_bad
+
+scan-cluster:
+	@$(call final_copy,$(CLUSTER_DIR)/6_final.v,$(SCAN_CLUSTER)/lma_cluster.v)
+	@$(call final_copy,$(LANE_DIR)/6_final.v,$(SCAN_CLUSTER)/lma_lane.v)
+	python3 sim/scan/cell_models.py $(CELL_MODEL_DIR) $(SCAN_CLUSTER)/cells.v
+	python3 sim/scan/chains.py $(SCAN_CLUSTER)/lma_cluster.v --block $(SCAN_CLUSTER)/lma_lane.v --header $(SCAN_CLUSTER)/chains.svh; traced=$$?; \
+	  $(call simulate_cells,lma_cluster_scan_tb,$(SCAN_CLUSTER)/sim.log,+incdir+$(SCAN_CLUSTER) $(SCAN_CLUSTER)/cells.v \
+	    $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER)/lma_lane.v -f sim/scan/cluster.f); \
+	  $(call passed,lma_cluster_scan_tb,$(SCAN_CLUSTER)/sim.log,scan); exit $$traced
+
+# Three broken copies: the first SI pin of the cluster tied low, scan_in[3] of
+# u_lane0 (chain 3) tied low, and the first SI pin of the lane tied low, which
+# breaks one chain in each of the four lanes.
+scan-cluster-bad: scan-cluster
+	@mkdir -p $(SCAN_CLUSTER_BAD)/flop $(SCAN_CLUSTER_BAD)/entry $(SCAN_CLUSTER_BAD)/lane
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_CLUSTER)/lma_cluster.v > $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v
+	sed "0,/\.scan_in({[^,]*,/s//.scan_in({1'b0,/" $(SCAN_CLUSTER)/lma_cluster.v > $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_CLUSTER)/lma_lane.v > $(SCAN_CLUSTER_BAD)/lane/lma_lane.v
+	! cmp -s $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v
+	! cmp -s $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v
+	! cmp -s $(SCAN_CLUSTER)/lma_lane.v $(SCAN_CLUSTER_BAD)/lane/lma_lane.v
+	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/flop,\
+	  $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v --block $(SCAN_CLUSTER)/lma_lane.v,\
+	  $(SCAN_CLUSTER)/cells.v $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v $(SCAN_CLUSTER)/lma_lane.v -f sim/scan/cluster.f)
+	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/entry,\
+	  $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v --block $(SCAN_CLUSTER)/lma_lane.v,\
+	  $(SCAN_CLUSTER)/cells.v $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v $(SCAN_CLUSTER)/lma_lane.v -f sim/scan/cluster.f)
+	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/lane,\
+	  $(SCAN_CLUSTER)/lma_cluster.v --block $(SCAN_CLUSTER_BAD)/lane/lma_lane.v,\
+	  $(SCAN_CLUSTER)/cells.v $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/lane/lma_lane.v -f sim/scan/cluster.f)
+
 # CONFIGURATION PACKET CONTIGUITY
 # A data beat inside a configuration packet must trip the cluster's input assertion.
 CONTIGUITY_DIR = $(SIM_CHECK_DIR)/contiguity
