@@ -13,4 +13,78 @@ if {[info exists ::env(ROUTE_RULES_HOOK)] && $::env(ROUTE_RULES_HOOK) ne ""} {
 read_guides $out_dir/5_1_grt.guide
 detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
 
+# FURTHER CALLS
+# A call ends once its marker count stops falling. The next call starts from its wires
+# and searches again around what is left, which took run 12's 430 markers to 279, so
+# the router is called again while the count falls.
+proc marker_count {path} {
+  set stream [open $path]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
+}
+set markers [marker_count $out_dir/5_2_route_drc.rpt]
+for {set call 2} {$call <= 4 && $markers > 0} {incr call} {
+  detailed_route -output_drc $out_dir/5_2_route_drc_$call.rpt -verbose 1
+  set left [marker_count $out_dir/5_2_route_drc_$call.rpt]
+  puts "detailed route: call $call leaves $left markers, from $markers"
+  file copy -force $out_dir/5_2_route_drc_$call.rpt $out_dir/5_2_route_drc.rpt
+  if {$left >= $markers} break
+  set markers $left
+}
+
+# MARKER CELLS
+# What the calls leave sits at cell pins that the supply vias hem in. Every cell under a
+# marker moves two sites aside, the legalizer settles it, each cell that moved loses the
+# wires of its signal nets, and the router routes those nets again.
+proc marker_boxes {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return $boxes
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {$markers > 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} { dict set before [$inst getName] [$inst getLocation] }
+  }
+  set shifted 0
+  foreach box [marker_boxes $out_dir/5_2_route_drc.rpt] {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} continue
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + round(0.108 * $dbu)}] $y
+      incr shifted
+    }
+  }
+  detailed_placement
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $rerouted $net] >= 0} continue
+      lappend rerouted $net
+    }
+  }
+  foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "detailed route: $shifted cells under markers moved, [llength $rerouted] nets routed again"
+  detailed_route -output_drc $out_dir/5_2_route_drc_cells.rpt -verbose 1
+  puts "detailed route: [marker_count $out_dir/5_2_route_drc_cells.rpt] markers after the moved cells"
+  file copy -force $out_dir/5_2_route_drc_cells.rpt $out_dir/5_2_route_drc.rpt
+}
+
 write_db $out_dir/5_2_route.odb

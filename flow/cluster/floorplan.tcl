@@ -53,18 +53,22 @@ set meta_height [microns [$meta_master getHeight]]
 # OUTLINE
 # The table SRAMs stand upright in five mirrored pairs, each pair's pins facing a 6 um
 # channel, so the table block is 10 x 16.72 + 5 x 6 = 197.2 um wide and 84 um high.
-# The spine is that height plus a band of about 13 um along each lane row. A band holds
-# the spine's port registers for its two lanes and carries the east lane's candidates
-# westward: 2 x 171 candidate wires over 13 um of M4 and M6 (270 and 200 tracks, 170 of
-# them clear of the M6 straps) fill about three quarters of the band's upper horizontal
-# tracks, and M2 is left to the cells.
+# The spine is that height plus a band along each lane row. A band holds the spine's
+# port registers for its two lanes and carries the east lane's candidates westward:
+# 2 x 171 candidate wires over 13 um of M4 and M6 (270 and 200 tracks, 170 of them clear
+# of the M6 straps) fill about three quarters of the band's upper horizontal tracks, and
+# M2 is left to the cells. The south band also takes the SRAMs' read data, whose pins
+# sit low on the channel edges, and the registers in front of the south lanes'
+# configuration and input pins. At 13 um its router markers stayed within 5 um of those
+# lane pins, so it is 4 um taller.
 set margin 1.08
 set sram_channel 6.0
-set band 13.0
+set north_band 13.0
+set south_band 17.0
 set lane_channel 10.8
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set table_width [expr {5 * $pair_width}]
-set spine_height [expr {$sram_height + 2 * $band}]
+set spine_height [expr {$sram_height + $north_band + $south_band}]
 
 # Lane pins land on M5 tracks, so every lane origin sits on the 0.048 um grid.
 set west_x [snap_up $margin $m5_pitch]
@@ -84,6 +88,7 @@ set core_top [expr {$margin + $core_height}]
 set spine_bottom [expr {$margin + $lane_height}]
 set spine_top [expr {$core_top - $lane_height}]
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
+set table_centre [expr {$spine_bottom + $south_band + $sram_height / 2}]
 puts [format "outline: die %.2f x %.2f um, spine %.2f um high, lane channel %.2f um" \
   $die_width $die_height [expr {$spine_top - $spine_bottom}] [expr {$east_x - $west_x - $lane_width}]]
 
@@ -103,17 +108,17 @@ foreach name $lanes place $lane_places {
 # TABLE
 # West to east in the order of the compare: the two way pairs of half 0, the metadata
 # pair, then the way pairs of half 1. The block is flush with the east edge of the core
-# and centred in the spine; the metadata SRAMs are centred in their slot.
+# and sits on the south band; the metadata SRAMs are centred in their slot.
 set pairs [list \
   [list bytes00 bytes01] [list bytes02 bytes03] [list meta0 meta1] \
   [list bytes10 bytes11] [list bytes12 bytes13]]
 set table_x [snap_down [expr {$core_right - $table_width}] $site_width]
-set table_y [snap_down [expr {$spine_centre - $sram_height / 2}] $m4_pitch]
+set table_y [snap_down [expr {$table_centre - $sram_height / 2}] $m4_pitch]
 set x $table_x
 foreach pair $pairs {
   lassign $pair west east
   set height [expr {[string match meta* $west] ? $meta_height : $sram_height}]
-  set y [snap_down [expr {$spine_centre - $height / 2}] $m4_pitch]
+  set y [snap_down [expr {$table_centre - $height / 2}] $m4_pitch]
   # Pins are on the left edge, so the west SRAM of a pair is mirrored to face east.
   place_macro -macro_name [dict get $table $west] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [dict get $table $east] -location [list [expr {$x + $sram_width + $sram_channel}] $y] -exact

@@ -89,6 +89,13 @@ global_placement -skip_initial_place -timing_driven -density 0.55
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# Later repairs may move logic onto a port net and strip its buffer, as they did on
+# m_axis_tready, so every port net but the clock's is left as buffer_ports made it.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$term getName] ne "clk"} { $net setDoNotTouch 1 }
+}
 repair_design
 repair_timing -setup
 detailed_placement
