@@ -117,3 +117,36 @@ include sim/sim.mk
 # OWN TIMING AND TARGET CHECKS
 include tools/sta.mk
 include checks/checks.mk
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, netlist, Liberty and SPEF for each corner, and the
+# constraints of both modes. The constraints source the sign-off command's SDC helper.
+HANDOFF_DIR = build/handoff
+
+.PHONY: handoff handoff-lane handoff-cluster signoff
+
+handoff: handoff-lane handoff-cluster
+
+handoff-lane: gds-lane views-lane
+	rm -rf $(HANDOFF_DIR)/lane && mkdir -p $(HANDOFF_DIR)/lane/sdc
+	cp $(LANE_DIR)/6_final.gds $(HANDOFF_DIR)/lane/lma_lane.gds
+	cp $(LANE_VIEWS) $(HANDOFF_DIR)/lane/
+	cp constraints/lma_common.sdc constraints/lma_lane_func.sdc constraints/lma_lane_shift.sdc $(HANDOFF_DIR)/lane/sdc/
+
+handoff-cluster: gds-cluster views-cluster
+	rm -rf $(HANDOFF_DIR)/cluster && mkdir -p $(HANDOFF_DIR)/cluster/sdc
+	cp $(CLUSTER_DIR)/6_final.gds $(HANDOFF_DIR)/cluster/lma_cluster.gds
+	cp $(CLUSTER_HANDOFF_VIEWS) $(HANDOFF_DIR)/cluster/
+	cp constraints/lma_common.sdc constraints/lma_cluster_func.sdc constraints/lma_cluster_shift.sdc $(HANDOFF_DIR)/cluster/sdc/
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command on each, the own checks on
+# the routed layouts and the hand-off views. Every step runs even where one before it
+# fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-lane signoff-cluster flat-timing targets eco-projection \
+  scan-lane-final-bad scan-cluster-bad handoff
+
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; exit $$status

@@ -66,7 +66,7 @@ runs are in ``runs/``.
      - A port register on ``scan_en`` would become a scan flop.
      - minor
      - ``clk``, ``scan_en`` and the chain ends are not port-registered.
-     - scan shift simulation ``make scan-lane`` (lane); the cluster's chains are not simulated yet
+     - scan shift simulations ``make scan-lane-final`` and ``make scan-cluster`` on the routed netlists, through all 20 cluster chains
    * - R11
      - The ten table SRAMs did not fit the spine's east half.
      - serious

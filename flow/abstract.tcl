@@ -1,7 +1,8 @@
 # One corner a session: with several loaded, every timing view would take the slow
-# corner's clock-to-output, which hides hold misses at the cluster.
+# corner's clock-to-output, which hides hold misses at the level above.
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
+set top $::env(DESIGN_TOP)
 file mkdir $views_dir/sdc
 
 # VIEW CONSTRAINTS
@@ -19,22 +20,22 @@ set ::env(SDC) $views_dir/sdc/[file tail $::env(SDC)]
 set ::env(CORNERS) $corner
 
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] $::env(LEVEL) corners.tcl]
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/lma_lane_$corner.spef
-read_spef $views_dir/lma_lane_$corner.spef
+write_spef $views_dir/${top}_$corner.spef
+read_spef $views_dir/${top}_$corner.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 report_checks -path_delay max -format end -digits 1
 report_checks -path_delay min -format end -digits 1
-write_timing_model -library_name lma_lane_$corner -cell_name lma_lane $views_dir/lma_lane_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 
 # LAYOUT VIEW AND NETLIST
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/lma_lane.lef
-  write_verilog $views_dir/lma_lane.v
+  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  write_verilog $views_dir/$top.v
 }

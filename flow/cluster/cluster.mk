@@ -18,8 +18,12 @@ CLUSTER_ROUTE_HOOK ?= $(wildcard tools/route_rules.tcl)
 CLUSTER_GDS_LEFS = $(LANE_GDS_LEFS) $(LANE_PLATFORM)/lef/fakeram_256x128.lef $(CLUSTER_LANE_LEF)
 CLUSTER_GDS_CELLS = $(LANE_GDS_CELLS) $(LANE_DIR)/6_final.gds
 
+CLUSTER_VIEWS_DIR = $(CLUSTER_DIR)/views
+CLUSTER_HANDOFF_VIEWS = $(CLUSTER_VIEWS_DIR)/lma_cluster.lef $(CLUSTER_VIEWS_DIR)/lma_cluster.v \
+  $(foreach corner,$(LANE_VIEW_CORNERS),$(CLUSTER_VIEWS_DIR)/lma_cluster_$(corner).lib $(CLUSTER_VIEWS_DIR)/lma_cluster_$(corner).spef)
+
 .PHONY: floorplan-cluster place-cluster cts-cluster route-cluster droute-cluster gds-cluster \
-        picture-cluster picture-route-cluster signoff-cluster
+        picture-cluster picture-route-cluster signoff-cluster views-cluster
 
 floorplan-cluster: synth-cluster
 	$(REDO) --log $(CLUSTER_DIR)/floorplan.log $(CLUSTER_DIR)/floorplan.stamp $(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.def \
@@ -61,6 +65,13 @@ gds-cluster: droute-cluster
 	  -- $(CLUSTER_DIR)/6_final.def flow/gds.py $(CLUSTER_GDS_LEFS) $(CLUSTER_GDS_CELLS) \
 	  -- $(PYTHON_EXE) flow/gds.py $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.gds lma_cluster $(CLUSTER_GDS_LEFS) \
 	     --cells $(CLUSTER_GDS_CELLS) --empty "'fakeram_.*'"
+
+# Extraction refuses a route with shorts in it, so the views wait for a clean route.
+views-cluster: droute-cluster
+	$(REDO) --log $(CLUSTER_DIR)/views.log --tag '$(PNR_VERSION)' $(CLUSTER_DIR)/views.stamp $(CLUSTER_HANDOFF_VIEWS) \
+	  -- $(CLUSTER_DIR)/6_final.odb $(CLUSTER_STAGE_LOAD) flow/abstract.tcl $(CLUSTER_SDC) \
+	  -- '$(foreach corner,$(LANE_VIEW_CORNERS),$(CLUSTER_STAGE_ENV) LEVEL=cluster DATABASE=$(CLUSTER_DIR)/6_final.odb \
+	     VIEWS_DIR=$(CLUSTER_VIEWS_DIR) CORNER=$(corner) $(call layout,flow/abstract.tcl) &&) true'
 
 picture-cluster: place-cluster
 	$(REDO) --log $(CLUSTER_DIR)/picture.log $(CLUSTER_DIR)/picture.stamp runs/cluster_place.png \

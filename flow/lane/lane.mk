@@ -39,9 +39,9 @@ gds-lane: route-lane
 
 views-lane: route-lane
 	$(REDO) --log $(LANE_DIR)/views.log --tag '$(PNR_VERSION)' $(LANE_DIR)/views.stamp $(LANE_VIEWS) \
-	  -- $(LANE_DIR)/6_final.odb $(LANE_STAGE_LOAD) flow/lane/abstract.tcl $(LANE_SDC) \
-	  -- '$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ENV) DATABASE=$(LANE_DIR)/6_final.odb VIEWS_DIR=$(LANE_VIEWS_DIR) \
-	     CORNER=$(corner) $(call layout,flow/lane/abstract.tcl) &&) true'
+	  -- $(LANE_DIR)/6_final.odb $(LANE_STAGE_LOAD) flow/abstract.tcl $(LANE_SDC) \
+	  -- '$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ENV) LEVEL=lane DATABASE=$(LANE_DIR)/6_final.odb VIEWS_DIR=$(LANE_VIEWS_DIR) \
+	     CORNER=$(corner) $(call layout,flow/abstract.tcl) &&) true'
 
 picture-route-lane: route-lane
 	$(REDO) --log $(LANE_DIR)/picture_route.log $(LANE_DIR)/picture_route.stamp runs/lane_route.png \
