@@ -102,6 +102,31 @@ figure skew_ps [format %.1f [expr {$high - $low}]]
 puts "flat $mode $corner: earliest sink [lindex $ranked 1], latest [lindex $ranked end]"
 foreach pin [lrange $unclocked 0 9] { puts "flat $mode $corner: no clock at $pin" }
 
+# SRAM TAPS
+# At SS an SRAM may be clocked at most 30 ps ahead of the mean of its own level's flops:
+# a lane's banks against that lane's flops, the table against the spine's.
+set level_times [dict create]
+set srams {}
+foreach {time pin} $ranked {
+  set level [expr {[regexp {^(u_lane\d+)/} $pin -> lane] ? $lane : "spine"}]
+  if {[string match *fakeram* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+    lappend srams $level $time $pin
+  } else {
+    dict lappend level_times $level $time
+  }
+}
+set earliest ""
+foreach {level time pin} $srams {
+  set level_values [dict get $level_times $level]
+  set offset [expr {$time - [tcl::mathop::+ {*}$level_values] / [llength $level_values]}]
+  if {$earliest eq "" || $offset < [lindex $earliest 0]} { set earliest [list $offset $pin] }
+}
+figure sram_tap_min_ps [format %.1f [lindex $earliest 0]]
+puts "flat $mode $corner: earliest SRAM [lindex $earliest 1]"
+if {$corner eq "slow" && [lindex $earliest 0] < -30} {
+  lappend misses "SRAM [lindex $earliest 1] clocked [format %.1f [expr {-[lindex $earliest 0]}]] ps ahead of its level's flops"
+}
+
 if {[llength $unclocked]} { lappend misses "[llength $unclocked] sinks without a clock" }
 if {$high > 595} { lappend misses "insertion [format %.1f $high] ps over 595" }
 if {$high - $low > 100} { lappend misses "skew [format %.1f [expr {$high - $low}]] ps over 100" }

@@ -15,6 +15,7 @@ CLUSTER_STAGE_LOAD = flow/cluster/corners.tcl flow/cluster/report.tcl flow/lane/
   $(foreach corner,slow typical fast,$(CLUSTER_LANE_VIEWS)/lma_lane_$(corner).lib)
 CLUSTER_STAGE_ENV = $(CLUSTER_ENV) LANE_VIEWS=$(CLUSTER_LANE_VIEWS)
 CLUSTER_ROUTE_HOOK ?= $(wildcard tools/route_rules.tcl)
+CLUSTER_REPAIR_HOOK ?= $(wildcard tools/routed_repair.tcl)
 CLUSTER_GDS_LEFS = $(LANE_GDS_LEFS) $(LANE_PLATFORM)/lef/fakeram_256x128.lef $(CLUSTER_LANE_LEF)
 CLUSTER_GDS_CELLS = $(LANE_GDS_CELLS) $(LANE_DIR)/6_final.gds
 
@@ -51,8 +52,9 @@ route-cluster: cts-cluster
 droute-cluster: route-cluster
 	$(REDO) --log $(CLUSTER_DIR)/droute.log --tag '$(PNR_VERSION)' $(CLUSTER_DIR)/droute.stamp $(CLUSTER_DIR)/5_2_route.odb \
 	  -- $(CLUSTER_DIR)/5_1_grt.odb $(CLUSTER_DIR)/5_1_grt.guide $(CLUSTER_STAGE_LOAD) flow/cluster/droute.tcl \
-	     flow/lane/cut_rules.lef $(CLUSTER_ROUTE_HOOK) $(CLUSTER_SDC) \
+	     flow/lane/cut_rules.lef $(CLUSTER_ROUTE_HOOK) $(CLUSTER_REPAIR_HOOK) $(CLUSTER_SDC) \
 	  -- $(CLUSTER_STAGE_ENV) DATABASE=$(CLUSTER_DIR)/5_1_grt.odb ROUTE_RULES_HOOK=$(CLUSTER_ROUTE_HOOK) \
+	     ROUTED_REPAIR_HOOK=$(CLUSTER_REPAIR_HOOK) \
 	     RULE_LEF=flow/lane/cut_rules.lef $(call layout,flow/cluster/droute.tcl)
 	$(REDO) --log $(CLUSTER_DIR)/finish.log --tag '$(PNR_VERSION)' $(CLUSTER_DIR)/finish.stamp \
 	  $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/6_final.v \

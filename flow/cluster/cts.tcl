@@ -79,9 +79,16 @@ foreach inst $srams {
   assign_ndr -ndr sram_clock -net [[$pin getNet] getName]
   incr index
 
-  # Of the thirty nearest nets, keep the one that lands the SRAM nearest 15 ps early.
-  set chosen ""
+  # Of the thirty nearest nets, keep the one that lands the SRAM nearest 15 ps early. The
+  # placement estimate of a long tap is the least sure: one 136 um away was estimated at
+  # -17 ps and came out at -36 ps once routed. Taps within 40 um are taken where any exist.
+  set candidates {}
   foreach {net distance} [lrange $nearest 0 59] {
+    if {$distance <= 40 * $dbu} { lappend candidates $net $distance }
+  }
+  if {![llength $candidates]} { set candidates [lrange $nearest 0 59] }
+  set chosen ""
+  foreach {net distance} $candidates {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement

@@ -33,10 +33,23 @@ for {set call 2} {$call <= 4 && $markers > 0} {incr call} {
   set markers $left
 }
 
+# ROUTED REPAIR
+# The tree stage repairs slew on placement estimates, and a few long nets that routing
+# bent round came out up to 10 ps over the limit (run 14). They are repaired on the
+# extracted wires by the router's hook, and the route is checked once more after it.
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTED_REPAIR_HOOK)
+  detailed_route -output_drc $out_dir/5_2_route_drc_repair.rpt -verbose 1
+  set markers [marker_count $out_dir/5_2_route_drc_repair.rpt]
+  puts "detailed route: $markers markers after the routed repair"
+  file copy -force $out_dir/5_2_route_drc_repair.rpt $out_dir/5_2_route_drc.rpt
+}
+
 # MARKER CELLS
 # What the calls leave sits at cell pins that the supply vias hem in. Every cell under a
 # marker moves two sites aside, the legalizer settles it, each cell that moved loses the
-# wires of its signal nets, and the router routes those nets again.
+# wires of its signal nets, and the router routes those nets again. This is for a few
+# markers: a route with many more is left as it is, for its report.
 proc marker_boxes {path} {
   set stream [open $path]
   set text [read $stream]
@@ -49,7 +62,7 @@ proc marker_boxes {path} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {$markers > 0} {
+if {$markers > 0 && $markers <= 50} {
   set before [dict create]
   foreach inst [$block getInsts] {
     if {![$inst isFixed]} { dict set before [$inst getName] [$inst getLocation] }
