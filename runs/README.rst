@@ -158,6 +158,30 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - ``012-cluster-signoff-open.rst``
 
+   * - 13
+     - c1e49a1
+     - lane
+     - routed, GDS, sign-off PASS, recorded
+     - +79.9
+     - 0
+     - +6.6
+     - 0/0/0
+     - 0
+     - 5,475
+     - ``013-lane-scan-output-budget.rst``
+
+   * - 14
+     - dd7845a
+     - cluster
+     - routed, GDS, sign-off FAIL (stale pending rows), slew open
+     - +38.5
+     - 0
+     - +7.8
+     - --
+     - 0
+     - 7,840
+     - ``014-cluster-signoff-band-mesh.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
