@@ -96,6 +96,9 @@ module lma_lane
   logic                     window_older_new;
   logic                     window_newer_new;
   logic                     window_drain;
+  logic [WINDOW_BYTES*8-1:0] window_store;
+  logic [TAP_BITS-1:0]      window_tap;
+  logic [1:0]               window_tap_step;
 
   lma_lane_window u_window (
     .clk            (clk),
@@ -115,6 +118,9 @@ module lma_lane
     .window_real    (window_real),
     .window_first   (window_first),
     .window_last    (window_last),
+    .store_data     (window_store),
+    .tap_count      (window_tap),
+    .tap_step       (window_tap_step),
     .older_flow     (window_older_flow),
     .newer_flow     (window_newer_flow),
     .older_new      (window_older_new),
@@ -125,7 +131,8 @@ module lma_lane
   // HASH
   logic [5:0]           hash_valid;
   logic [5:0][22:0]     hash_value;
-  logic [SPAN_BITS-1:0] hash_context;
+  logic                 hash_advance;
+  logic [TAP_BITS-1:0]  hash_tap;
   logic [4:0]           hash_older_length;
   logic [4:0]           hash_newer_length;
   logic [15:0]          hash_older_flow;
@@ -148,9 +155,11 @@ module lma_lane
     .window_older_new  (window_older_new),
     .window_newer_new  (window_newer_new),
     .window_drain      (window_drain),
+    .window_tap        (window_tap),
     .unit_valid        (hash_valid),
     .unit_hash         (hash_value),
-    .group_context     (hash_context),
+    .group_advance     (hash_advance),
+    .group_tap         (hash_tap),
     .older_length      (hash_older_length),
     .newer_length      (hash_newer_length),
     .older_flow        (hash_older_flow),
@@ -171,7 +180,7 @@ module lma_lane
   logic [5:0][5:0]                 steer_mask;
   logic [5:0][11:0]                steer_index;
   logic [5:0]                      steer_pending;
-  logic [SPAN_BITS-1:0]            steer_context;
+  logic [TAP_BITS-1:0]             steer_tap;
   logic [4:0]                      steer_older_length;
   logic [4:0]                      steer_newer_length;
   logic [15:0]                     steer_older_flow;
@@ -186,7 +195,8 @@ module lma_lane
     .scan_en           (scan_en),
     .hash_valid        (hash_valid),
     .hash_value        (hash_value),
-    .hash_context      (hash_context),
+    .hash_advance      (hash_advance),
+    .hash_tap          (hash_tap),
     .hash_older_length (hash_older_length),
     .hash_newer_length (hash_newer_length),
     .hash_older_flow   (hash_older_flow),
@@ -205,7 +215,7 @@ module lma_lane
     .mask              (steer_mask),
     .index             (steer_index),
     .pending           (steer_pending),
-    .group_context     (steer_context),
+    .group_tap         (steer_tap),
     .older_length      (steer_older_length),
     .newer_length      (steer_newer_length),
     .older_flow        (steer_older_flow),
@@ -346,7 +356,7 @@ module lma_lane
     .accept             (accept),
     .group_pending      (steer_pending),
     .group_drain        (steer_drain),
-    .group_context      (steer_context),
+    .group_tap          (steer_tap),
     .group_older_length (steer_older_length),
     .group_newer_length (steer_newer_length),
     .group_older_flow   (steer_older_flow),
@@ -359,6 +369,9 @@ module lma_lane
     .result_slot        (result_slot),
     .result_mask        (result_mask),
     .result_hits        (result_hits),
+    .store_data         (window_store),
+    .tap_count          (window_tap),
+    .tap_step           (window_tap_step),
     .offer_valid        (offer_valid),
     .offer_drain        (offer_drain),
     .offer_flow         (offer_flow),

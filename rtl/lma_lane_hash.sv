@@ -1,4 +1,4 @@
-// Bloom hashes, context and position of the two newest tap positions.
+// Bloom hashes, context length and position of the two newest tap positions.
 module lma_lane_hash
   import lma_pkg::*;
   import lma_h3_pkg::*;
@@ -17,10 +17,12 @@ module lma_lane_hash
   input  logic                           window_older_new,
   input  logic                           window_newer_new,
   input  logic                           window_drain,
+  input  logic [TAP_BITS-1:0]            window_tap,
 
   output logic [5:0]                     unit_valid,
   output logic [5:0][22:0]               unit_hash,
-  output logic [(CONTEXT_BYTES+1)*8-1:0] group_context,
+  output logic                           group_advance,
+  output logic [TAP_BITS-1:0]            group_tap,
   output logic [4:0]                     older_length,
   output logic [4:0]                     newer_length,
   output logic [15:0]                    older_flow,
@@ -126,10 +128,12 @@ module lma_lane_hash
   always_ff @(posedge stage_clock) begin
     if (!reset_n) begin
       unit_valid <= '0;
+      group_advance <= 1'b0;
       group_drain <= 1'b0;
       next_offset_q <= '0;
     end else begin
       unit_valid <= unit_valid_next;
+      group_advance <= window_older_new || window_newer_new;
       group_drain <= window_drain;
       if (hash_newer) begin
         next_offset_q <= newer_offset_after;
@@ -141,7 +145,7 @@ module lma_lane_hash
 
   always_ff @(posedge stage_clock) begin
     unit_hash <= unit_hash_next;
-    group_context <= window_data;
+    group_tap <= window_tap;
     older_length <= older_length_next;
     newer_length <= newer_length_next;
     older_flow <= window_older_flow;

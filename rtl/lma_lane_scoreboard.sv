@@ -11,7 +11,7 @@ module lma_lane_scoreboard
   input  logic                                     accept,
   input  logic [5:0]                               group_pending,
   input  logic                                     group_drain,
-  input  logic [(CONTEXT_BYTES+1)*8-1:0]           group_context,
+  input  logic [TAP_BITS-1:0]                      group_tap,
   input  logic [4:0]                               group_older_length,
   input  logic [4:0]                               group_newer_length,
   input  logic [15:0]                              group_older_flow,
@@ -25,6 +25,10 @@ module lma_lane_scoreboard
   input  logic [BANKS-1:0][$clog2(SLOTS)-1:0]      result_slot,
   input  logic [BANKS-1:0][5:0]                    result_mask,
   input  logic [BANKS-1:0][1:0]                    result_hits,
+
+  input  logic [WINDOW_BYTES*8-1:0]                store_data,
+  input  logic [TAP_BITS-1:0]                      tap_count,
+  input  logic [1:0]                               tap_step,
 
   output logic                                     offer_valid,
   output logic                                     offer_drain,
@@ -40,6 +44,15 @@ module lma_lane_scoreboard
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int UNITS = 6;
 
+  // A retiring group lies at most two bytes below the tap for each group that
+  // can follow it: the other slots, the steer and hash registers and the
+  // window's newest advance.
+  localparam int LAG_MAX = 2 * (SLOTS + 2);
+
+  if (LAG_MAX > TAP) begin : gen_lag_check
+    $error("%0d slots let the tap run %0d bytes ahead, past the %0d-byte context store", SLOTS, LAG_MAX, TAP);
+  end
+
   // SLOT STATE
   logic [SLOTS-1:0]                busy_q;
   logic [SLOTS-1:0]                drain_q;
@@ -51,7 +64,7 @@ module lma_lane_scoreboard
   logic [UNITS-1:0]                emitted_q;
 
   // SLOT DATA
-  logic [(CONTEXT_BYTES+1)*8-1:0]   slot_context [SLOTS];
+  logic [TAP_BITS-1:0]              slot_tap [SLOTS];
   logic [4:0]                       slot_older_length [SLOTS];
   logic [4:0]                       slot_newer_length [SLOTS];
   logic [15:0]                      slot_older_flow [SLOTS];
@@ -62,7 +75,7 @@ module lma_lane_scoreboard
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
     logic                           slot_clock;
     logic                           slot_enable;
-    logic [(CONTEXT_BYTES+1)*8-1:0] context_q;
+    logic [TAP_BITS-1:0]            tap_q;
     logic [4:0]                     older_length_q;
     logic [4:0]                     newer_length_q;
     logic [15:0]                    older_flow_q;
@@ -80,7 +93,7 @@ module lma_lane_scoreboard
     );
 
     always_ff @(posedge slot_clock) begin
-      context_q <= group_context;
+      tap_q <= group_tap;
       older_length_q <= group_older_length;
       newer_length_q <= group_newer_length;
       older_flow_q <= group_older_flow;
@@ -89,7 +102,7 @@ module lma_lane_scoreboard
       newer_offset_q <= group_newer_offset;
     end
 
-    assign slot_context[s] = context_q;
+    assign slot_tap[s] = tap_q;
     assign slot_older_length[s] = older_length_q;
     assign slot_newer_length[s] = newer_length_q;
     assign slot_older_flow[s] = older_flow_q;
@@ -134,7 +147,7 @@ module lma_lane_scoreboard
   logic                  emit;
   logic                  retire;
 
-  logic [(CONTEXT_BYTES+1)*8-1:0] head_context;
+  logic [TAP_BITS-1:0]            head_tap;
   logic [4:0]                     head_older_length;
   logic [4:0]                     head_newer_length;
   logic [15:0]                    head_older_flow;
@@ -150,7 +163,7 @@ module lma_lane_scoreboard
     head_drain = 1'b0;
     head_busy = 1'b0;
     head_pending = '0;
-    head_context = '0;
+    head_tap = '0;
     head_older_length = '0;
     head_newer_length = '0;
     head_older_flow = '0;
@@ -163,7 +176,7 @@ module lma_lane_scoreboard
         head_drain = drain_q[s];
         head_busy = busy_q[s];
         head_pending = pending_q[s];
-        head_context = slot_context[s];
+        head_tap = slot_tap[s];
         head_older_length = slot_older_length[s];
         head_newer_length = slot_newer_length[s];
         head_older_flow = slot_older_flow[s];
@@ -245,10 +258,35 @@ module lma_lane_scoreboard
   assign offer_flow = newer ? head_newer_flow : head_older_flow;
   assign offer_offset = newer ? head_newer_offset : head_older_offset;
   assign offer_length = newer ? head_newer_length : head_older_length;
-  assign offer_context = newer ? head_context[(CONTEXT_BYTES+1)*8-1:8] : head_context[CONTEXT_BYTES*8-1:0];
+
+  // CONTEXT READ
+  // The head's positions have sunk below the tap by the advances since they were
+  // hashed. That lag is kept in a register, with the head's tap count, so the read
+  // starts from registers and not from the slot multiplexer and a subtraction.
+  logic [SLOT_BITS-1:0]      next_pointer;
+  logic [TAP_BITS-1:0]       head_tap_next;
+  logic [TAP_BITS-1:0]       head_tap_q;
+  logic [TAP_BITS-1:0]       lag;
+  logic [WINDOW_BYTES*8-1:0] context_shifted;
+  logic [(CONTEXT_BYTES+1)*8-1:0] context_pair;
+
+  assign next_pointer = retire ? ((retire_pointer_q == SLOT_BITS'(SLOTS - 1)) ? '0 : retire_pointer_q + 1'b1)
+                               : retire_pointer_q;
+  assign head_tap_next = (accept && (allocate_pointer_q == next_pointer)) ? group_tap : slot_tap[next_pointer];
+
+  always_ff @(posedge clk) begin
+    head_tap_q <= head_tap_next;
+    lag <= tap_count + TAP_BITS'(tap_step) - head_tap_next;
+  end
+
+  assign context_shifted = store_data << {lag, 3'b000};
+  assign context_pair = context_shifted[8*TAP +: (CONTEXT_BYTES+1)*8];
+  assign offer_context = newer ? context_pair[(CONTEXT_BYTES+1)*8-1:8] : context_pair[CONTEXT_BYTES*8-1:0];
 
   // CHECKS
   slot_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!accept || !full));
+  context_lag : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!retire || (lag <= TAP_BITS'(LAG_MAX))));
+  head_tap_copy : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!head_busy || ((head_tap_q == head_tap) && (lag == tap_count - head_tap))));
   slot_reuse : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!accept || ((busy_q & (SLOTS'(1) << allocate_pointer_q)) == '0)));
 
 endmodule

@@ -8,7 +8,8 @@ module lma_lane_steer
 
   input  logic [5:0]                           hash_valid,
   input  logic [5:0][22:0]                     hash_value,
-  input  logic [(CONTEXT_BYTES+1)*8-1:0]       hash_context,
+  input  logic                                 hash_advance,
+  input  logic [TAP_BITS-1:0]                   hash_tap,
   input  logic [4:0]                           hash_older_length,
   input  logic [4:0]                           hash_newer_length,
   input  logic [15:0]                          hash_older_flow,
@@ -29,7 +30,7 @@ module lma_lane_steer
   output logic [5:0][5:0]                      mask,
   output logic [5:0][11:0]                     index,
   output logic [5:0]                           pending,
-  output logic [(CONTEXT_BYTES+1)*8-1:0]       group_context,
+  output logic [TAP_BITS-1:0]                   group_tap,
   output logic [4:0]                           older_length,
   output logic [4:0]                           newer_length,
   output logic [15:0]                          older_flow,
@@ -100,6 +101,8 @@ module lma_lane_steer
     end
   end
 
+  // A group takes a slot whenever it advanced the tap, even without probes, so
+  // that the scoreboard limits how far the tap runs ahead of the oldest hit.
   assign stall = queue_short || (need_slot_q && slots_full);
   assign accept = need_slot_q && !stall;
 
@@ -128,7 +131,7 @@ module lma_lane_steer
       bank_count <= bank_count_next;
       pending <= hash_valid;
       group_drain <= hash_drain;
-      need_slot_q <= (hash_valid != '0) || hash_drain;
+      need_slot_q <= hash_advance || hash_drain;
     end
   end
 
@@ -139,7 +142,7 @@ module lma_lane_steer
       mask[u] <= same[u];
       index[u] <= hash_value[u][22:11];
     end
-    group_context <= hash_context;
+    group_tap <= hash_tap;
     older_length <= hash_older_length;
     newer_length <= hash_newer_length;
     older_flow <= hash_older_flow;

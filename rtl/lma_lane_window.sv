@@ -1,4 +1,4 @@
-// Byte window that brings up to two new positions to the hash tap each cycle.
+// Window of the last 64 bytes: two hash positions a cycle at the tap, and the context store below it.
 module lma_lane_window
   import lma_pkg::*;
 (
@@ -21,6 +21,9 @@ module lma_lane_window
   output logic [CONTEXT_BYTES:0]         window_real,
   output logic [CONTEXT_BYTES:0]         window_first,
   output logic [CONTEXT_BYTES:0]         window_last,
+  output logic [WINDOW_BYTES*8-1:0]      store_data,
+  output logic [TAP_BITS-1:0]            tap_count,
+  output logic [1:0]                     tap_step,
   output logic [15:0]                    older_flow,
   output logic [15:0]                    newer_flow,
   output logic                           older_new,
@@ -140,6 +143,32 @@ module lma_lane_window
     assign byte_last[j] = last_q;
   end
 
+  // CONTEXT STORE
+  // The hashed bytes below the tap move with the tap, also during a tail flush,
+  // so a position's depth below the tap is the count of tap advances since it
+  // was hashed.
+  logic [7:0] history [TAP];
+  logic       history_clock;
+  logic       history_enable;
+
+  assign history_enable = !stall && advance;
+  assign tap_step = (reset_n && history_enable) ? (advance_two ? 2'd2 : 2'd1) : 2'd0;
+
+  lma_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    for (int j = 0; j < TAP - 2; j++) begin
+      history[j] <= advance_two ? history[j+2] : history[j+1];
+    end
+    history[TAP-2] <= advance_two ? byte_data[0] : history[TAP-1];
+    history[TAP-1] <= advance_two ? byte_data[1] : byte_data[0];
+  end
+
   // NEW POSITIONS
   logic control_clock;
   logic control_enable;
@@ -158,10 +187,12 @@ module lma_lane_window
       older_new <= 1'b0;
       newer_new <= 1'b0;
       drain_group <= 1'b0;
+      tap_count <= '0;
     end else begin
       older_new <= advance_two;
       newer_new <= advance;
       drain_group <= take_drain;
+      tap_count <= tap_count + TAP_BITS'(tap_step);
     end
   end
 
@@ -182,6 +213,10 @@ module lma_lane_window
   always_comb begin
     for (int j = 0; j < SPAN; j++) begin
       window_data[8*j +: 8] = byte_data[j];
+      store_data[8*(TAP+j) +: 8] = byte_data[j];
+    end
+    for (int j = 0; j < TAP; j++) begin
+      store_data[8*j +: 8] = history[j];
     end
   end
 

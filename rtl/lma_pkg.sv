@@ -2,12 +2,15 @@
 package lma_pkg;
 
   // LANE
-  localparam int QUEUE_DEPTH    = 8;   // bank probe queue entries (D)
+  localparam int QUEUE_DEPTH    = 6;   // bank probe queue entries (D)
   localparam int LANE_IN_DEPTH  = 8;   // lane input buffer, in transfers
   localparam int CAND_DEPTH     = 8;   // cluster candidate buffer per lane
   localparam int SCOREBOARD_SLOTS = 12; // position groups in flight
   localparam int BANKS          = 8;
   localparam int CONTEXT_BYTES  = 16;
+  localparam int WINDOW_BYTES   = 64;
+  localparam int TAP            = WINDOW_BYTES - CONTEXT_BYTES - 1; // hashed bytes below the older tap position
+  localparam int TAP_BITS       = 6;   // tap advance count, modulo 64
 
   // CLUSTER
   localparam int LANES          = 4;

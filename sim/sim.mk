@@ -43,6 +43,25 @@ xcheck-bad:
 	! ( $(call simulate,lma_lane_reset_x_tb,$(XCHECK_BAD)/lane.log,$(addprefix $(XCHECK_BAD)/,$(LANE_FILES)) -f sim/reset_x/lane.f); \
 	    $(call passed,lma_lane_reset_x_tb,$(XCHECK_BAD)/lane.log,xcheck) )
 
+# CONTEXT LAG
+# The scoreboard asserts on every retire that the tap has not run further ahead
+# than the window keeps. The assertion must fire on a copy of the RTL in which only
+# groups with probes take a slot, since then slot-less advances let the tap run on.
+CONTEXT_LAG_BAD = $(SIM_CHECK_DIR)/context_lag_bad
+
+.PHONY: context-lag-bad
+
+context-lag-bad:
+	rm -rf $(CONTEXT_LAG_BAD) && mkdir -p $(CONTEXT_LAG_BAD) && cp -r rtl $(CONTEXT_LAG_BAD)/rtl
+	sed -i "s/need_slot_q <= hash_advance || hash_drain;/need_slot_q <= (hash_valid != '0) || hash_drain;/" \
+	  $(CONTEXT_LAG_BAD)/rtl/lma_lane_steer.sv
+	! cmp -s rtl/lma_lane_steer.sv $(CONTEXT_LAG_BAD)/rtl/lma_lane_steer.sv
+	$(call simulate,lma_lane_tb,$(CONTEXT_LAG_BAD)/lane.log,$(addprefix $(CONTEXT_LAG_BAD)/,$(LANE_FILES)) \
+	  sim/models/fakeram_256x64.v sim/models/ICGx1_ASAP7_75t_R.v tb/lma_lane_tb.sv +test=lane_merge); \
+	  status=$$?; grep -m 1 -B 1 'Scope: .*context_lag' $(CONTEXT_LAG_BAD)/lane.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'Scope: .*context_lag' $(CONTEXT_LAG_BAD)/lane.log; then \
+	    echo "context-lag-bad: the assertion did not fire, see $(CONTEXT_LAG_BAD)/lane.log"; exit 1; fi
+
 # SCAN SHIFT
 # The placed lane netlist with its chains stitched. The shift runs even where the
 # tracer fails, and both must pass.
