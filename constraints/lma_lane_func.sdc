@@ -22,13 +22,10 @@ set_output_delay {*}$outside -max 400 $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs
 
 # SCAN PORTS
-# A lane's chain ends reach the cluster's scan_out pins on the east edge over up to
-# 195 um of wire, about 190 ps with its buffers, inside the cluster's 40% budget. The
-# lane keeps its scan outputs to 909 - 591 - 27 = 291 ps after its mean clock arrival,
-# which leaves that wire about 60 ps in hand. Scan inputs keep the cluster's 40%.
+# Each chain end enters a cluster flop placed next to the lane's scan_out pin, so
+# the scan ports keep the partition's 40% on both sides.
 set scan_budget [expr {0.4 * $period}]
-set scan_out_budget [expr {0.65 * $period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
