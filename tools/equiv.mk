@@ -16,14 +16,14 @@ reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(3)) $(4) 
   || { tail -20 $(2)/reference.log; exit 1; }
 
 # $(call equivalence,FOLDER,TOP,NETLIST,STAGES,MACROS,OPTIONS): NETLIST lies in FOLDER/in.
-equivalence = rm -f $(1)/job.yaml $(1)/report.json && \
+equivalence = rm -f $(1)/job.yaml $(1)/report.json $(1)/difference.vcd && \
   stages=$$(cd -P $(4) && pwd) && cd -P $(1) && \
-  python3 $(CURDIR)/tools/equiv_job.py --top $(2) --golden in/rtl.v --candidate in/$(3) \
+  python3 $(CURDIR)/tools/equiv_job.py job --top $(2) --golden in/rtl.v --candidate in/$(3) \
     --findings findings.txt $(addprefix --lib ,$(EQUIV_LIBS) $(5)) --clock clk --hints $$stages \
     --budget $(EQUIV_BUDGET) --threads $(NUM_CORES) $(6) -o job.yaml && \
   $(EQUIV) --config job.yaml
 
-.PHONY: equiv-lane equiv-cluster
+.PHONY: equiv-lane equiv-cluster equiv-cluster-bad
 
 # LANE
 # The placed netlist, with scan flops, stitched chains and repair buffers. The chains
@@ -53,3 +53,18 @@ equiv-cluster: synth-cluster
 	cp $(CLUSTER_NETLIST) $(CLUSTER_EQUIV)/in/lma_cluster.v
 	$(call reference,lma_cluster,$(CLUSTER_EQUIV),$(CLUSTER_MACRO_LIBS),--blackbox lma_lane,$(CLUSTER_FILES))
 	$(call equivalence,$(CLUSTER_EQUIV),lma_cluster,lma_cluster.v,$(CLUSTER_DIR)/synth/stages,$(CLUSTER_MACRO_LIBS))
+
+# The check must find a difference in a copy of the netlist whose s_axis_tready
+# register loads a constant 1. The RTL takes that port low at every edge that samples
+# rst_n low, so the difference shows within two frames. A run that ends with no
+# answer, a crash or no trace fails.
+CLUSTER_EQUIV_BAD = $(CLUSTER_DIR)/equiv_bad
+
+equiv-cluster-bad: synth-cluster
+	@mkdir -p $(CLUSTER_EQUIV_BAD)/in
+	sed "/u_input\.s_axis_tready[$$]/,/);/s/\.D([^)]*)/.D(1'b1)/" $(CLUSTER_NETLIST) > $(CLUSTER_EQUIV_BAD)/in/lma_cluster.v
+	! cmp -s $(CLUSTER_NETLIST) $(CLUSTER_EQUIV_BAD)/in/lma_cluster.v
+	$(call reference,lma_cluster,$(CLUSTER_EQUIV_BAD),$(CLUSTER_MACRO_LIBS),--blackbox lma_lane,$(CLUSTER_FILES))
+	( $(call equivalence,$(CLUSTER_EQUIV_BAD),lma_cluster,lma_cluster.v,$(CLUSTER_DIR)/synth/stages,$(CLUSTER_MACRO_LIBS),--trace difference.vcd) ); \
+	  python3 tools/equiv_job.py difference --status $$? --port s_axis_tready \
+	    --report $(CLUSTER_EQUIV_BAD)/report.json --trace $(CLUSTER_EQUIV_BAD)/difference.vcd

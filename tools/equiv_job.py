@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
+import os
 import sys
 
 # Kinds of reference findings that only name what is in the design.
@@ -17,21 +19,7 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Writes the job file of an equivalence check against the RTL.")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--golden", required=True, help="reference, relative to the job's folder")
-    parser.add_argument("--candidate", required=True, help="netlist, relative to the job's folder")
-    parser.add_argument("--findings", required=True, help="findings of the reference")
-    parser.add_argument("--lib", action="append", default=[])
-    parser.add_argument("--clock", action="append", default=[])
-    parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
-    parser.add_argument("--hints", action="append", default=[])
-    parser.add_argument("--budget", type=int, default=600, help="wall seconds")
-    parser.add_argument("--threads", type=int, default=8)
-    parser.add_argument("-o", "--output", required=True)
-    args = parser.parse_args()
-
+def write_job(args):
     notable = []
     with open(args.findings) as stream:
         for line in stream:
@@ -70,8 +58,60 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if args.trace:
+        lines.append(f"trace_vcd: '{args.trace}'")
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
+
+
+# A bad netlist passes only with a verdict of not equivalent (exit 1), a refuted
+# difference at the broken port and its trace. No answer (exit 2) is not a difference.
+def check_difference(args):
+    if not os.path.exists(args.report):
+        sys.exit(f"equiv: no report {args.report} (exit {args.status})")
+    with open(args.report) as stream:
+        report = json.load(stream)
+    comparison = report.get("comparison") or {}
+    print(f"equiv: exit {args.status}, verdict {report.get('verdict')}: {report.get('why')}")
+    if args.status != 1 or report.get("exit_code") != 1 or report.get("verdict") != "NOT-EQUIVALENT":
+        sys.exit("equiv: the bad netlist was not found different")
+    found = [item for item in comparison.get("differences", [])
+             if args.port in (item.get("golden"), item.get("candidate")) and item.get("witness")]
+    if comparison.get("difference_kind") != "refuted" or not found:
+        sys.exit(f"equiv: no refuted difference with a witness at {args.port}")
+    if not os.path.exists(args.trace) or os.path.getsize(args.trace) == 0:
+        sys.exit(f"equiv: no trace of the difference in {args.trace}")
+    print(f"equiv: difference at {args.port} in frame {found[0].get('frames')}, trace {args.trace}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the job file of an equivalence check, or checks the difference found in a bad netlist.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    job = commands.add_parser("job", help="writes the job file against the RTL")
+    job.add_argument("--top", required=True)
+    job.add_argument("--golden", required=True, help="reference, relative to the job's folder")
+    job.add_argument("--candidate", required=True, help="netlist, relative to the job's folder")
+    job.add_argument("--findings", required=True, help="findings of the reference")
+    job.add_argument("--lib", action="append", default=[])
+    job.add_argument("--clock", action="append", default=[])
+    job.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
+    job.add_argument("--hints", action="append", default=[])
+    job.add_argument("--budget", type=int, default=600, help="wall seconds")
+    job.add_argument("--threads", type=int, default=8)
+    job.add_argument("--trace", help="waves of a difference, relative to the job's folder")
+    job.add_argument("-o", "--output", required=True)
+    job.set_defaults(run=write_job)
+
+    difference = commands.add_parser("difference", help="passes only on a difference found at a port")
+    difference.add_argument("--status", type=int, required=True, help="exit code of the check")
+    difference.add_argument("--report", required=True)
+    difference.add_argument("--trace", required=True)
+    difference.add_argument("--port", required=True)
+    difference.set_defaults(run=check_difference)
+
+    args = parser.parse_args()
+    args.run(args)
 
 
 if __name__ == "__main__":
