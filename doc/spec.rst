@@ -40,19 +40,22 @@ Lane pipeline
 We scan one flow segment at a time, at up to 2 bytes per cycle.
 
 * **Input buffer.** 8 transfers deep, with one credit pulse per freed entry.
-* **Window.** The newest 17 bytes are held in flops with their segment tags.
-  It advances by 0, 1 or 2 bytes a cycle and is never cleared. The
-  requirements ask for a window of the last 64 bytes. Nothing reads a byte
-  older than the hash position, which trails the newest byte by 16, so the 47
-  older bytes would be flops that no logic reads. We hold 17 and list this as
-  a deviation from the requirements. A position is
-  hashed only when its 16 context bytes are in the window or its segment has
-  ended, so hashing trails the newest byte by 16. After a segment's last byte
-  the lane advances on its own only while no further bytes arrive.
+* **Window.** The last 64 bytes that entered the lane are held in flops. The
+  hash tap sits 16 bytes below the newest byte. The 17 bytes from the tap up
+  carry their flow, segment tags and a valid bit, which reset clears, and the
+  47 hashed bytes below the tap are the lane's context store (data only). The
+  window advances by 0, 1 or 2 bytes a cycle and is never cleared. A position
+  is hashed only when its 16 context bytes are in the window or its segment
+  has ended. When a segment has ended with its tail above the tap and no
+  further bytes arrive, only the bytes up to its last byte shift, with empty
+  bytes entering behind, so the next segment's waiting bytes stay in one piece.
+  The bytes below the tap always move with the tap, so a hashed position's
+  depth below the tap is the number of tap advances since it was hashed. A
+  6-bit count of tap advances is kept for that.
 * **Hash.** Six H3 units cover two positions a cycle and the classes 4, 6 and 8.
   The matrices carry a constant term per class, so a run of equal bytes does not
-  send every probe to one word. The context (16 bytes cut at the segment end)
-  is captured here.
+  send every probe to one word. The stage also registers each position's
+  context length (16 bytes cut at the segment end) and the tap count.
 * **Probe queues.** Each group of up to six probes is steered into eight bank
   queues of depth D. Identical probes of one group (bank, word and both bit
   indices) share one entry, which holds the bit indices itself. Merging on bank
@@ -60,18 +63,24 @@ We scan one flow segment at a time, at up to 2 bytes per cycle.
   testers per bank (36,700 cells for the lane against 25,500). Only random
   same-word probes with different indices then read twice, about 0.7% of
   groups, while a run of equal bytes still merges.
-* **Stall.** When a target queue or the scoreboard cannot take the next group,
-  the window and hash stages freeze. The stall is computed from registered
-  state only (queue occupancy and the registered bank histogram of the next
-  group) and reaches those stages through their clock-gate enables in the same
-  cycle.
+* **Stall.** The window (with its context store), hash and steer stages freeze
+  together when a target queue cannot take the steer register's group or when
+  that group needs a slot and the scoreboard is full. The stall is computed
+  from registered state only (queue occupancy, scoreboard occupancy and the
+  registered bank histogram of the next group) and reaches those stages
+  through their clock-gate enables in the same cycle.
 * **Banks.** Each bank issues one read per cycle from its queue head. The read
   word is registered before the bit test of both choice pairs.
-* **Scoreboard.** 12 slots of one position group each. Results return out of
-  order and are retired in position order, two positions a cycle when nothing
-  hit. On random bytes 8 slots give 1.80 B/cycle a lane, 10 give 1.90, and 12
-  or more give 1.93. Each hit leaves as one
-  candidate, one per cycle, under credits.
+* **Scoreboard.** 12 slots of one position group each. Every group that
+  advanced the tap takes a slot, with or without probes, and a drain marker
+  takes one too. A slot keeps the two positions' flow IDs, offsets and context
+  lengths and the tap count at hashing. Results return out of order and are
+  retired in position order. A retiring hit reads its 16 context bytes from the
+  window, as far below the tap as the tap has advanced since, and leaves as one
+  candidate, one per cycle, under credits. The head's tap count and its lag
+  behind the tap are kept in registers, so the read starts from flops. On
+  random bytes 8 slots give 1.80 B/cycle a lane, 10 give 1.90, and 12 or more
+  give 1.93.
 
 Cluster pipeline
 ----------------
@@ -120,9 +129,48 @@ D     lane B/cycle  lane stall  cluster B/cycle
 12    1.998         0.1%        7.99
 ====  ============  ==========  ===============
 
-Every depth in the accepted range clears 7.2 bytes a cycle. We choose D = 8,
-the planned depth. D is set against the measured cell count of the first
-synthesis in the run records.
+Every depth in the accepted range clears 7.2 bytes a cycle. D sets the lane's
+size more than anything else, so it is chosen to bring the cluster nearest the
+requirements' 113,000 cells while the bench's workload keeps 7.2 bytes a cycle
+or more on three data seeds. The cluster's own logic is above its estimate, so
+that is the smallest depth whose rate holds, and no depth is chosen to add
+cells. After the window change, synthesis and the bench give:
+
+====  ==========  =================  =========================
+D     lane cells  cluster cells      workload B/cycle, 3 seeds
+====  ==========  =================  =========================
+6     22,040      113,802            7.53, 7.49, 7.48
+7     24,065      121,902            7.74, 7.73, 7.72
+8     24,362      123,090            7.86, 7.85, 7.86
+====  ==========  =================  =========================
+
+The cluster column is four lanes plus the cluster's own 25,642 cells at the
+same synthesis. We choose D = 6.
+
+Context lag
+~~~~~~~~~~~
+
+A retiring hit needs its own byte and the 15 after it (cut at its segment's
+end) still in the window. Its lag behind the tap grows by one or two bytes
+with every tap advance after its group was hashed, and every such advance
+forms a younger group that needs a slot. When the hit retires from the head
+slot, the younger groups can only be in the other 11 slots, the steer register,
+the hash register and the window's newest advance, which is not hashed yet. As
+soon as the steer register holds a group and the scoreboard is full, the stall
+holds the window, so no further advance is taken. The lag is therefore at most
+2 x (12 - 1 + 3) = 28 bytes. This covers the cases that hold a head longer:
+
+* A head that waits for a candidate credit keeps its slot.
+* A tail flush moves 2 bytes a cycle with empty bytes behind, and each of those
+  advances takes a slot like any other.
+* A drain marker takes a slot without an advance, which only lowers the lag.
+
+The hit's first context byte then lies at most 28 bytes below the tap and 44
+below the newest byte, inside the 47 bytes of the store, with 3 in hand. The
+scoreboard asserts the 28-byte bound on every retire, and ``make
+context-lag-bad`` shows the assertion firing on a copy in which only groups
+with probes take slots. Up to 21 slots would keep the context inside the
+window (2 x (21 + 2) = 46), and elaboration stops with an error beyond that.
 
 Credit and FIFO depths
 ~~~~~~~~~~~~~~~~~~~~~~
