@@ -4,9 +4,9 @@ import pathlib
 import random
 
 import lma_packets as packets
-from lma_hash import bloom_fields, bloom_hash, bloom_probe, choice_bits, set_addresses
-from lma_loader import class_window, load, random_literals, table_words
-from lma_model import Transfer, lane_candidates, simulate, tables_from_load
+from lma_hash import CLASS_BYTES, bloom_fields, bloom_hash, bloom_probe, choice_bits, set_addresses
+from lma_loader import class_window, load, meta_field, random_literals, table_words
+from lma_model import Transfer, lane_candidates, parse_stream, probe, simulate, tables_from_load
 from lma_packets import config_beats, data_beat, segment_beats
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -128,6 +128,8 @@ class ClusterCase:
         self.rules = []
         self.result = None
         self.tables = None
+        self.load_beats = []
+        self.prelude = []
         self.next_flow = 0x100 + seed % 0x100
 
     def flow(self):
@@ -141,6 +143,7 @@ class ClusterCase:
         self.tables = tables_from_load(self.literals, self.rules, self.result)
         for words in load_packets(self.literals, self.rules, self.result):
             self.beats += config_beats(words)
+        self.load_beats = list(self.beats)
 
     def config(self, words, gap=0):
         self.beats += config_beats(words, gap)
@@ -157,6 +160,9 @@ class ClusterCase:
         expected, _ = simulate(self.beats)
         write_lines(folder / "stim.hex", [stim_line(beat) for beat in self.beats] + [f"{STIM_END:025x}"])
         write_lines(folder / "expect.hex", [expect_line(*beat) for beat in expected] + [EXPECT_END])
+        if self.prelude:
+            write_lines(folder / "before.hex", [stim_line(beat) for beat in self.load_beats + self.prelude]
+                        + [f"{STIM_END:025x}"])
         data_beats = [beat for beat in self.beats if not beat.tuser & packets.MARK]
         info = {
             "literals loaded": len(self.literals),
@@ -170,6 +176,8 @@ class ClusterCase:
             "report beats": sum(1 for beat in expected if not beat[1] & 1),
             "read-back beats": sum(1 for beat in expected if beat[1] & 1),
         }
+        if self.prelude:
+            info["beats before the reset"] = len(self.prelude)
         write_lines(folder / "info.txt", [f"{key}: {value}" for key, value in info.items()])
         return expected
 
@@ -497,8 +505,176 @@ def case_dense():
     return case
 
 
+# WINDOW AS CONTEXT STORE
+# Three lanes fill the report path with hits of their own while the report stream is
+# held, so that the test lane's candidate buffer takes exactly its 8 candidates and the
+# ninth hit waits at the head of the lane's scoreboard.
+
+def lead_literals(generator, count):
+    return [random_bytes(generator, generator.randint(8, 12)) for _ in range(count)]
+
+
+def hit_run(generator, literals):
+    return b"".join(literal + random_bytes(generator, generator.randint(2, 5)) for literal in literals)
+
+
+def cluster_hits(case, lane):
+    """Candidates of one lane in output order, as (flow, position, context)."""
+    segments, _, _ = parse_stream(case.beats)
+    found = []
+    for segment in segments:
+        if segment.lane != lane:
+            continue
+        data = bytes(segment.data)
+        for position in range(len(data)):
+            for klass in CLASS_BYTES:
+                if position + klass <= len(data) and probe(case.tables.bloom[lane], data[position:position + klass]):
+                    found.append((segment.flow, position, data[position:position + 16]))
+    return found
+
+
+def flood_beats(case, lanes, pool):
+    return [segment_beats(lane, case.flow(), random_bytes(case.generator, 4) + hit_run(case.generator, pool[:6]))
+            for lane in lanes]
+
+
+def waiting_hit(case, lane, flow, position):
+    hits = cluster_hits(case, lane)
+    return len(hits) > 8 and hits[8][:2] == (flow, position)
+
+
+def case_window_tail():
+    case = ClusterCase("window_tail", 14)
+    generator = case.generator
+    while True:
+        case.beats = []
+        pool = lead_literals(generator, 14)
+        tail = random_bytes(generator, 7)
+        case.load(pool + [tail] + random_literals(generator, 32))
+        flow = case.flow()
+        head = random_bytes(generator, 240) + hit_run(generator, pool[6:]) + random_bytes(generator, 12)
+        ending = random_bytes(generator, generator.randint(0, 4))
+        test = (segment_beats(0, flow, head + tail + ending)
+                + segment_beats(0, case.flow(), random_bytes(generator, 160), sizes=[2]))
+        case.send(round_robin([test] + flood_beats(case, (1, 2, 3), pool)))
+        if waiting_hit(case, 0, flow, len(head)) and len(cluster_hits(case, 0)) == 9:
+            return case
+
+
+def case_window_lead():
+    case = ClusterCase("window_lead", 15)
+    generator = case.generator
+    while True:
+        case.beats = []
+        pool = lead_literals(generator, 14)
+        literal = random_bytes(generator, 16)
+        case.load(pool + [literal] + random_literals(generator, 32))
+        flow = case.flow()
+        head = random_bytes(generator, 240) + hit_run(generator, pool[6:]) + random_bytes(generator, 6)
+        test = (segment_beats(3, flow, head + literal[:8], last=False)
+                + segment_beats(3, flow, literal[8:] + random_bytes(generator, 160), sizes=[2]))
+        case.send(round_robin(flood_beats(case, (0, 1, 2), pool) + [test]))
+        if waiting_hit(case, 3, flow, len(head)) and len(cluster_hits(case, 3)) == 9:
+            return case
+
+
+def renamed_rule(case, literal, rule, meta):
+    """META_WR words that give a literal another rule ID, and the metadata word after it."""
+    spot = case.placement(literal)
+    address = spot.half * 256 + spot.set
+    word = meta.get(address, case.tables.meta[address])
+    word = word & ~(0xFFFF << (16 * spot.way)) | meta_field(literal, rule) << (16 * spot.way)
+    meta[address] = word
+    return address, packets.write_packet(packets.META_WR, address, [word])
+
+
+def case_window_barrier():
+    case = ClusterCase("window_barrier", 16)
+    generator = case.generator
+    while True:
+        case.beats = []
+        pool = lead_literals(generator, 14)
+        literal = random_bytes(generator, 16)
+        case.load(pool + [literal] + random_literals(generator, 32))
+        flow = case.flow()
+        head = random_bytes(generator, 240) + hit_run(generator, pool[6:]) + random_bytes(generator, 6)
+        test = (segment_beats(1, flow, head + literal, last=False)
+                + segment_beats(1, flow, random_bytes(generator, 56), sizes=[2], last=False))
+        flood = flood_beats(case, (0, 2, 3), pool)
+        case.send(round_robin([flood[0], test, flood[1], flood[2]]))
+
+        # the literal's rule changes at the barrier, so a report shows the table it was looked up in
+        address, words = renamed_rule(case, literal, case.literals.index(literal) | 0x400, {})
+        case.config(packets.read_packet(packets.META_RD, address, 1, tag=0xE001))
+        case.config(words)
+        case.send(segment_beats(1, flow, random_bytes(generator, 20) + literal + random_bytes(generator, 20),
+                                sizes=[2]))
+        if waiting_hit(case, 1, flow, len(head)):
+            return case
+
+
+def case_window_split():
+    case = ClusterCase("window_split", 17)
+    generator = case.generator
+    tails = [random_bytes(generator, length) for length in (5, 7, 12)]
+    heads = [random_bytes(generator, length) for length in (4, 6, 9)]
+    case.load(tails + heads + random_literals(generator, 24))
+    meta = {}
+    for lane, (tail, head) in enumerate(zip(tails, heads)):
+        flow = case.flow()
+        case.send(segment_beats(lane, case.flow(), random_bytes(generator, 30) + tail))
+        case.send([data_beat(lane, flow, head[:1], False)])
+        address, words = renamed_rule(case, head, case.literals.index(head) | 0x400, meta)
+        case.config(packets.read_packet(packets.META_RD, address, 1, tag=0xE100 + lane))
+        case.config(words)
+        case.send(segment_beats(lane, flow, head[1:] + random_bytes(generator, 20)))
+    return case
+
+
+def case_reset_straddle():
+    """A literal whose first 6 bytes are taken before a reset and the rest after it, on every lane. The
+    bytes after the reset start a new segment, so no report may come from the literal."""
+    case = ClusterCase("reset_straddle", 18)
+    generator = case.generator
+    pool = lead_literals(generator, 8)
+    literal = random_bytes(generator, 14)
+    case.load(pool + [literal] + random_literals(generator, 24))
+    flows = [case.flow() for _ in range(4)]
+    before = []
+    for lane in range(4):
+        closed = random_bytes(generator, 40) + hit_run(generator, pool[2 * lane:2 * lane + 2])
+        open_part = random_bytes(generator, 30) + literal[:6]
+        before.append(segment_beats(lane, case.flow(), closed) + segment_beats(lane, flows[lane], open_part, last=False))
+    case.prelude = round_robin(before)
+    after = []
+    for lane in range(4):
+        rest = literal[6:] + random_bytes(generator, 20)
+        again = random_bytes(generator, 20) + literal + random_bytes(generator, 10) + pool[lane]
+        after.append(segment_beats(lane, flows[lane], rest) + segment_beats(lane, case.flow(), again))
+    case.send(round_robin(after))
+    return case
+
+
+def case_overrun():
+    """Lane 0 takes random bytes at full rate and lane 3 bytes whose probes all go to one bank, so that
+    lane 3's beat FIFO drains slowly."""
+    case = ClusterCase("overrun", 19)
+    literals = random_literals(case.generator, 64)
+    case.load(literals)
+    fast = random_bytes(case.generator, 1600)
+    slow = conflict_bytes(case.generator, 400, banks=(3,))
+    for _ in range(8):
+        fast = plant(case.generator, fast, case.generator.choice(literals))
+    for _ in range(3):
+        slow = plant(case.generator, slow, case.generator.choice(literals))
+    case.send(round_robin([lane_beats(0, [(case.flow(), fast)]), lane_beats(3, [(case.flow(), slow)])]))
+    return case
+
+
 CLUSTER_CASES = [case_workload, case_config, case_backpressure, case_gap16, case_segments, case_zeros,
-                 case_contiguous, case_barrier, case_tail, case_multimatch, case_duplicate, case_reset, case_dense]
+                 case_contiguous, case_barrier, case_tail, case_multimatch, case_duplicate, case_reset, case_dense,
+                 case_window_tail, case_window_lead, case_window_barrier, case_window_split, case_reset_straddle,
+                 case_overrun]
 
 
 # LANE CASES
@@ -524,11 +700,11 @@ class LaneCase:
         self.bloom = [sum(1 << bit for bit in range(64) if self.generator.random() < density)
                       for _ in range(2048)]
 
-    def segment(self, data, single=False, gap=0):
+    def segment(self, data, single=False, gap=0, pairs=False):
         flow = self.flow()
         position = 0
         while position < len(data):
-            size = 1 if single else self.generator.choice((1, 2, 2, 2))
+            size = 1 if single else 2 if pairs else self.generator.choice((1, 2, 2, 2))
             chunk = data[position:position + size]
             self.transfers.append(Transfer(chunk, flow, position == 0, position + len(chunk) == len(data),
                                            gap=gap if position == 0 else 0))
@@ -658,8 +834,97 @@ def case_lane_hold():
             return case
 
 
+# The lane starts with 8 candidate credits and the testbench holds every credit back,
+# so the ninth candidate is the hit that waits at the head of the scoreboard.
+
+def ninth_is(expected, context, length):
+    return (len(expected) > 8 and not expected[8]["drain"] and expected[8]["context"] == context
+            and expected[8]["length"] == length)
+
+
+def case_lane_window_tail():
+    case = LaneCase("lane_window_tail", 27)
+    generator = case.generator
+    while True:
+        lead = lead_literals(generator, 8)
+        tail = random_bytes(generator, generator.randint(6, 10))
+        case.load(lead + [tail] + random_literals(generator, 24))
+        ending = random_bytes(generator, generator.randint(0, 4))
+        case.transfers = []
+        case.segment(random_bytes(generator, 20) + hit_run(generator, lead) + random_bytes(generator, 20) + tail + ending)
+        case.segment(random_bytes(generator, 160), pairs=True)
+        expected = lane_candidates(case.transfers, case.bloom)
+        if len(expected) == 9 and ninth_is(expected, tail + ending, len(tail + ending)):
+            return case
+
+
+def case_lane_window_lead():
+    case = LaneCase("lane_window_lead", 28)
+    generator = case.generator
+    while True:
+        lead = lead_literals(generator, 8)
+        literal = random_bytes(generator, 16)
+        case.load(lead + [literal] + random_literals(generator, 24))
+        case.transfers = []
+        case.segment(random_bytes(generator, 20) + hit_run(generator, lead) + random_bytes(generator, 10) + literal
+                     + random_bytes(generator, 150), pairs=True)
+        expected = lane_candidates(case.transfers, case.bloom)
+        if len(expected) == 9 and ninth_is(expected, literal, 16):
+            return case
+
+
+def case_lane_window_drain():
+    case = LaneCase("lane_window_drain", 29)
+    generator = case.generator
+    while True:
+        lead = lead_literals(generator, 8)
+        literal = random_bytes(generator, 16)
+        case.load(lead + [literal] + random_literals(generator, 24))
+        data = random_bytes(generator, 20) + hit_run(generator, lead) + random_bytes(generator, 10) + literal
+        data += random_bytes(generator, 50)
+        rest = random_bytes(generator, 30)
+        flow = case.flow()
+        case.transfers = [Transfer(data[position:position + 2], flow, position == 0)
+                          for position in range(0, len(data), 2)]
+        case.drain()
+        case.transfers += [Transfer(rest[position:position + 2], flow, last=position + 2 >= len(rest))
+                           for position in range(0, len(rest), 2)]
+        case.drain()
+        expected = lane_candidates(case.transfers, case.bloom)
+        if len(expected) == 11 and ninth_is(expected, literal, 16) and expected[9]["drain"]:
+            return case
+
+
+def case_lane_window_split():
+    """A segment ends, one byte of the next one follows, and a drain marker comes before the rest."""
+    case = LaneCase("lane_window_split", 30)
+    generator = case.generator
+    tails = [random_bytes(generator, length) for length in (4, 7, 12, 16)]
+    heads = [random_bytes(generator, length) for length in (5, 6, 10, 16)]
+    case.load(tails + heads + random_literals(generator, 40))
+    for tail, head, gap in zip(tails, heads, (0, 2, 9, 40)):
+        case.segment(random_bytes(generator, 25) + tail, single=len(tail) % 2 == 1)
+        flow = case.flow()
+        case.transfers.append(Transfer(head[:1], flow, True, gap=gap))
+        case.drain()
+        rest = head[1:] + random_bytes(generator, 21)
+        case.transfers += [Transfer(rest[position:position + 2], flow, last=position + 2 >= len(rest))
+                           for position in range(0, len(rest), 2)]
+    return case
+
+
+def case_lane_window_banks():
+    """Bytes that keep one bank's queue full, with a Bloom filter dense enough that most positions hit."""
+    case = LaneCase("lane_window_banks", 31)
+    case.random_bloom(0.3)
+    for bank in range(8):
+        case.segment(loaded_bytes(case.generator, 96, bank), pairs=True)
+    return case
+
+
 LANE_CASES = [case_lane_conflicts, case_lane_merge, case_lane_segments, case_lane_order, case_lane_drain,
-              case_lane_hold]
+              case_lane_hold, case_lane_window_tail, case_lane_window_lead, case_lane_window_drain,
+              case_lane_window_split, case_lane_window_banks]
 
 
 def main():

@@ -283,13 +283,25 @@ def test_multimatch_one_beat_three_rules():
 
 @pytest.mark.parametrize("make", [gen_cases.case_workload, gen_cases.case_backpressure, gen_cases.case_reset,
                                   gen_cases.case_contiguous, gen_cases.case_zeros, gen_cases.case_segments,
-                                  gen_cases.case_gap16, gen_cases.case_multimatch, gen_cases.case_duplicate])
+                                  gen_cases.case_gap16, gen_cases.case_multimatch, gen_cases.case_duplicate,
+                                  gen_cases.case_window_tail, gen_cases.case_window_lead, gen_cases.case_overrun])
 def test_every_occurrence_reported_once(make):
     case = make()
     expected, _ = simulate(case.beats)
     found = reported(expected)
     assert len(found) == len(set(found))
     assert set(found) == occurrences(case)
+
+
+def test_straddling_literal_reported_only_without_the_reset():
+    case = gen_cases.case_reset_straddle()
+    closed = {beat.tuser & 0xFFFF for beat in case.prelude if beat.tlast}
+    flows = {beat.tuser & 0xFFFF for beat in case.prelude} - closed
+    after = [report for report in reports(simulate(case.beats)[0]) if report["flow"] in flows]
+    joined = [report for report in reports(simulate(case.load_beats + case.prelude + case.beats[len(case.load_beats):])[0])
+              if report["flow"] in flows]
+    assert after == []
+    assert [report["offset"] for report in joined] == [30] * 4
 
 
 # GENERATED FILES
