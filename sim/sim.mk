@@ -182,3 +182,34 @@ contiguity-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'lma_cluster_config.sv' $(CONTIGUITY_DIR)/sim.log; then \
 	    echo "contiguity-bad: the broken packet was not refused, see $(CONTIGUITY_DIR)/sim.log"; exit 1; fi; \
 	  echo "contiguity-bad: refused, as it must be"
+
+# TESTBENCH CHECKS ON BROKEN INPUTS
+# $(call bench_refused,LOG,TEXT): follows a testbench run that must fail. It passes only
+# on a BENCH FAIL line that holds TEXT, so that a run that cannot start does not count.
+bench_refused = grep '^BENCH' $(1); \
+  if ! grep -q '^BENCH FAIL .*$(2)' $(1); then echo "$@: the broken input was not refused, see $(1)"; exit 1; fi
+
+BENCH_BAD = $(SIM_CHECK_DIR)/bench_bad
+BENCH_MODELS = sim/models/fakeram_256x64.v sim/models/fakeram_256x128.v sim/models/ICGx1_ASAP7_75t_R.v
+
+.PHONY: bench-bad bench-promise-bad bench-held-bad
+
+bench-bad: bench-promise-bad bench-held-bad
+
+# The 4-beat promise check must fail on a copy of the RTL whose ready bits promise one
+# beat more than the beat FIFOs hold.
+bench-promise-bad:
+	rm -rf $(BENCH_BAD)/promise && mkdir -p $(BENCH_BAD)/promise && cp -r rtl $(BENCH_BAD)/promise/rtl
+	sed -i "s/LANE_READY_SLACK = 4;/LANE_READY_SLACK = 3;/" $(BENCH_BAD)/promise/rtl/lma_pkg.sv
+	! cmp -s rtl/lma_pkg.sv $(BENCH_BAD)/promise/rtl/lma_pkg.sv
+	$(call simulate,lma_cluster_tb,$(BENCH_BAD)/promise/sim.log,$(addprefix $(BENCH_BAD)/promise/,$(CLUSTER_FILES)) $(BENCH_MODELS) tb/lma_cluster_tb.sv +test=overrun); \
+	  $(call bench_refused,$(BENCH_BAD)/promise/sim.log,lane_ready promised)
+
+# The held cases must fail where the hold never stops a lane: the lane_hold case has
+# exactly 8 candidates, and multimatch too few reports to fill the report path.
+bench-held-bad:
+	@mkdir -p $(BENCH_BAD)/held
+	$(call simulate,lma_lane_tb,$(BENCH_BAD)/held/lane.log,$(LANE_FILES) $(BENCH_MODELS) tb/lma_lane_tb.sv +test=held:lane_hold); \
+	  $(call bench_refused,$(BENCH_BAD)/held/lane.log,never stopped)
+	$(call simulate,lma_cluster_tb,$(BENCH_BAD)/held/cluster.log,$(CLUSTER_FILES) $(BENCH_MODELS) tb/lma_cluster_tb.sv +test=held:multimatch); \
+	  $(call bench_refused,$(BENCH_BAD)/held/cluster.log,no lane stopped)
