@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan added the cases
-S1 to S5. Each finding below names the test or run that covers it. Bench runs
+S1 to S5, and the change of the lane's window into the context store added W1 to W4. Each finding below names the test or run that covers it. Bench runs
 are the plusargs of the cluster bench (``tb/lma_cluster_tb.sv``) or the lane
 bench (``tb/lma_lane_tb.sv``), model tests are in ``tests/test_model.py``, and
 runs are in ``runs/``.
@@ -112,3 +112,23 @@ runs are in ``runs/``.
      - serious
      - The interface note states that a configuration packet's beats are contiguous, and the cluster asserts it at its input.
      - input assertion in ``rtl/lma_cluster_config.sv`` (seen to fire on such a stream, run 6); model test ``test_data_beat_inside_packet_is_an_error``
+   * - W1
+     - A segment ends, one byte of the next segment arrives, then a drain marker. The tail flush shifts while that byte stands above the tap, so the byte could be shifted past the tap or the ended segment's tail never reaches it.
+     - serious
+     - Only the bytes up to the segment's last byte shift in the tail flush, with empty bytes entering behind, so the tail reaches the tap alone. The marker returns after the tail's positions, and the next segment's first position follows it.
+     - bench ``+test=window_split``; lane bench ``+test=lane_window_split``
+   * - W2
+     - A reset in mid-traffic leaves bytes of an open segment in the 64-byte window, and a literal that straddles the reset is reported from them.
+     - serious
+     - A segment open at the reset is gone, and the lane takes the next beat for it as a new segment. No report comes from bytes taken before the reset.
+     - bench ``+test=reset_straddle``
+   * - W3
+     - The context store adds a slot for every tap advance, which may change the bank queue depth that the rate needs.
+     - minor
+     - Synthesis at several queue depths and a workload run at the chosen depth.
+     - runs/ record of the queue depth choice (result to be filled in)
+   * - W4
+     - The scoreboard fills while a bank queue is also full. A hit that waits for a candidate credit keeps its slot, and its context is read from the window as far below the tap as the tap has advanced, at most about 28 bytes.
+     - serious
+     - Every tap advance takes a scoreboard slot, and the stall freezes window, hash and steer together, so a retiring hit's bytes are still in the window.
+     - lane bench ``+test=lane_window_banks`` (every candidate and probe result in order), ``+test=lane_window_tail+lane_window_lead+lane_window_drain`` (hit at the scoreboard's head with credits held); bench ``+test=window_tail+window_lead+window_barrier`` (report stream held until the lanes stop)
