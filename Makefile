@@ -45,6 +45,7 @@ floorplan-lane: synth-lane
 
 place-lane: floorplan-lane
 	$(REDO) --log $(LANE_DIR)/place.log --tag '$(PNR_VERSION)' $(LANE_DIR)/place.stamp $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def \
+	  $(LANE_DIR)/scan_chains.txt \
 	  -- $(LANE_DIR)/2_floorplan.odb $(LOAD) flow/lane/place.tcl $(SCAN) $(LANE_SDC) \
 	  -- DESIGN_TOP=lma_lane DATABASE=$(LANE_DIR)/2_floorplan.odb SDC=constraints/lma_lane_func.sdc OUT_DIR=$(LANE_DIR) \
 	     $(call layout,flow/lane/place.tcl)

@@ -14,6 +14,35 @@ proc tied_low {net} {
   return 0
 }
 
+proc scan_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc distance {flop point} {
+  return [expr {abs([lindex $flop 0] - [lindex $point 0]) + abs([lindex $flop 1] - [lindex $point 1])}]
+}
+
+# The index of the flop nearest a point.
+proc nearest {flops point} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach flop $flops {
+    set gap [distance $flop $point]
+    if {$best_distance < 0 || $gap < $best_distance} {
+      set best $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  return $best
+}
+
 # Removes the buffers and tie cells left driving nothing.
 proc remove_unread {net} {
   if {[llength [$net getBTerms]]} return
@@ -56,14 +85,124 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
+set chain_report {}
 
-proc scan_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
+# LANE CHAIN TAILS
+# A hardened block's chain runs from its scan_out pin straight to a scan_out port. Each
+# such chain gets a tail of own flops after the pin, so that every chain at the ports is
+# about as long. The abstract does not hold the block's chain lengths, so they are read
+# from the file that the block's own stitch wrote (LANE_SCAN_CHAINS).
+set tails {}
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+  if {![string match scan_out* $bterm]} continue
+  set net [[$block findBTerm $bterm] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { lappend tails [list $bterm $iterm] }
   }
-  return $net
+}
+
+if {[llength $tails]} {
+  if {![info exists ::env(LANE_SCAN_CHAINS)]} { error "scan: [llength $tails] block chains end at ports, but LANE_SCAN_CHAINS is not set" }
+  set block_lengths [dict create]
+  set stream [open $::env(LANE_SCAN_CHAINS)]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 3} { dict set block_lengths [lindex $line 1] [lindex $line 2] }
+  }
+  close $stream
+
+  set lengths {}
+  foreach tail $tails {
+    lassign $tail bterm iterm
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $block_lengths $pin]} { error "scan: $::env(LANE_SCAN_CHAINS) has no chain ending at $pin" }
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      error "scan: [[$iterm getInst] getName] $pin reaches $bterm through other cells"
+    }
+    lappend lengths [dict get $block_lengths $pin]
+  }
+
+  # Every chain whose block part is shorter than the level is filled up to it, and the
+  # own chains take the level too.
+  set total $count
+  set parts $chains
+  foreach length [lsort -integer $lengths] {
+    if {$length * $parts >= $total} break
+    incr total $length
+    incr parts
+  }
+  set share 0
+  set sizes {}
+  foreach length $lengths {
+    if {$length * $parts >= $total} {
+      lappend sizes 0
+      continue
+    }
+    lappend sizes [expr {($share + 1) * $total / $parts - $share * $total / $parts - $length}]
+    incr share
+  }
+
+  # The tails of one block share the free flops nearest its pins. They grow in turn, each
+  # by the free flop nearest its end, so that every tail starts next to its own pin.
+  set groups [dict create]
+  set ends {}
+  set walks {}
+  foreach tail $tails {
+    set iterm [lindex $tail 1]
+    dict lappend groups [[$iterm getInst] getName] [llength $ends]
+    set box [$iterm getBBox]
+    lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend walks {}
+  }
+  dict for {name members} $groups {
+    set wanted 0
+    foreach member $members { incr wanted [lindex $sizes $member] }
+    set near {}
+    foreach flop $flops {
+      lappend near [list [distance $flop [lindex $ends [lindex $members 0]]] $flop]
+    }
+    set pool [lmap item [lrange [lsort -integer -index 0 $near] 0 [expr {$wanted - 1}]] {lindex $item 1}]
+    set flops [lmap item [lrange [lsort -integer -index 0 $near] $wanted end] {lindex $item 1}]
+    while {[llength $pool]} {
+      foreach member $members {
+        if {[llength [lindex $walks $member]] >= [lindex $sizes $member]} continue
+        set best [nearest $pool [lindex $ends $member]]
+        set flop [lindex $pool $best]
+        set pool [lreplace $pool $best $best]
+        lset walks $member end+1 $flop
+        lset ends $member [lrange $flop 0 1]
+      }
+    }
+  }
+  set flops [lsort -integer -index 0 $flops]
+  set count [llength $flops]
+
+  # STITCH TAILS
+  foreach tail $tails length $lengths walk $walks {
+    lassign $tail bterm iterm
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[llength $walk] == 0} {
+      puts "scan: [$inst getName] $pin to $bterm, $length flops in the block and no tail"
+      continue
+    }
+
+    set port [$block findBTerm $bterm]
+    set direct [$port getNet]
+    set previous [odb::dbNet_create $block scan_tail_[$inst getName]_[string map {[ _ ] {}} $pin]]
+    $iterm disconnect
+    $iterm connect $previous
+    foreach flop $walk {
+      set flop_inst [lindex $flop 2]
+      [$flop_inst findITerm SI] connect $previous
+      set previous [scan_net [$flop_inst findITerm QN] scan_tail_[$flop_inst getId]]
+    }
+    $port disconnect
+    $port connect $previous
+    odb::dbNet_destroy $direct
+    puts "scan: [$inst getName] $pin to $bterm, $length flops in the block and [llength $walk] after it"
+    lappend chain_report "[$inst getName]/$pin $bterm [expr {$length + [llength $walk]}]"
+  }
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -90,4 +229,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $port connect $previous
   remove_unread $tied
   puts "scan: chain $chain from [lindex $chain_inputs $chain] to [lindex $chain_outputs $chain], [llength $walk] flops"
+  lappend chain_report "[lindex $chain_inputs $chain] [lindex $chain_outputs $chain] [llength $walk]"
 }
+
+# CHAIN LENGTHS
+# One line a chain (start, end, flops), for the level that places this block.
+set stream [open [file join $::env(OUT_DIR) scan_chains.txt] w]
+puts $stream [join [lsort -dictionary -index 1 $chain_report] \n]
+close $stream

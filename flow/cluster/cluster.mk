@@ -32,11 +32,16 @@ floorplan-cluster: synth-cluster
 	     flow/scan_swap.tcl flow/utilization.tcl $(CLUSTER_SDC) \
 	  -- $(CLUSTER_ENV) NETLIST=$(CLUSTER_NETLIST) $(call layout,flow/cluster/floorplan.tcl)
 
+# The lane's chain lengths come from its own stitch, since its abstract does not hold them.
+CLUSTER_LANE_CHAINS = $(LANE_DIR)/scan_chains.txt
+
 place-cluster: floorplan-cluster
 	$(REDO) --log $(CLUSTER_DIR)/place.log $(CLUSTER_DIR)/place.stamp $(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.def \
+	  $(CLUSTER_DIR)/scan_chains.txt \
 	  -- $(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_LANE_LIB) $(LOAD) flow/cluster/place.tcl \
-	     flow/scan_stitch.tcl flow/utilization.tcl $(CLUSTER_SDC) \
-	  -- $(CLUSTER_ENV) DATABASE=$(CLUSTER_DIR)/2_floorplan.odb $(call layout,flow/cluster/place.tcl)
+	     flow/scan_stitch.tcl $(CLUSTER_LANE_CHAINS) flow/utilization.tcl $(CLUSTER_SDC) \
+	  -- $(CLUSTER_ENV) DATABASE=$(CLUSTER_DIR)/2_floorplan.odb LANE_SCAN_CHAINS=$(CLUSTER_LANE_CHAINS) \
+	     $(call layout,flow/cluster/place.tcl)
 
 cts-cluster: place-cluster
 	$(REDO) --log $(CLUSTER_DIR)/cts.log --tag '$(PNR_VERSION)' $(CLUSTER_DIR)/cts.stamp $(CLUSTER_DIR)/4_cts.odb $(CLUSTER_DIR)/4_cts.def \
