@@ -145,7 +145,7 @@ handoff-cluster: gds-cluster views-cluster
 # the routed layouts and the hand-off views. Every step runs even where one before it
 # fails, and the target fails if any did.
 SIGNOFF_STEPS = signoff-lane signoff-cluster flat-timing targets eco-projection \
-  scan-lane-final-bad scan-cluster-bad handoff
+  check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad handoff
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

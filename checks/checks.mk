@@ -111,3 +111,26 @@ eco-projection-bad: $(CHECK_CLUSTER_SPEF) $(CHECKS_DIR)/bad/eco_tight.sdc
 	@if python3 checks/eco_projection.py $(CHECKS_DIR)/bad/eco/*.txt; then \
 	  echo "eco-projection-bad: a 60 ps limit passed"; exit 1; fi
 	@echo "eco-projection-bad: the tight limit failed as it must"
+
+# SCAN BALANCE
+# The placed cluster's floorplan and chains, each lane chain counted at the length that
+# the lane's stitch wrote. Shift time is set by the longest of the 20 chains.
+CHECK_CLUSTER_PLACE_DEF = $(CLUSTER_DIR)/3_place.def
+CHECK_LANE_CHAINS = $(LANE_DIR)/scan_chains.txt
+floorplan_cluster = python3 checks/floorplan_targets.py cluster $(CHECK_CLUSTER_PLACE_DEF) --lef $(CHECK_LANE_LEF) \
+  --settings flow/cluster/place.tcl --lane-chains $(1)
+
+.PHONY: check-floorplan-cluster check-floorplan-cluster-bad
+
+check-floorplan-cluster:
+	$(call floorplan_cluster,$(CHECK_LANE_CHAINS))
+
+# Lane chain 0 grown by a fifth after the cluster was stitched must fail the balance.
+$(CHECKS_DIR)/bad/lane_chains_grown.txt: $(CHECK_LANE_CHAINS)
+	@mkdir -p $(@D)
+	awk 'NR == 1 { $$3 = int($$3 * 1.2) } { print }' $< > $@
+
+check-floorplan-cluster-bad: check-floorplan-cluster $(CHECKS_DIR)/bad/lane_chains_grown.txt
+	@$(call floorplan_cluster,$(CHECKS_DIR)/bad/lane_chains_grown.txt) > $(CHECKS_DIR)/bad/lane_chains_grown.log; test $$? -ne 0
+	@grep '^FAIL scan balance' $(CHECKS_DIR)/bad/lane_chains_grown.log
+	@echo "check-floorplan-cluster-bad: the grown lane chain failed as it must"

@@ -227,7 +227,17 @@ def check_keep_outs(report, design, sizes, channels):
                 "%d channels without blockage, %d cells inside" % (len(uncovered), len(intruders)))
 
 
-def check_scan(report, design, chains):
+def read_block_chains(path):
+    # One line a chain of the hardened block: start pin, end pin, flops.
+    chains = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 3:
+            chains[words[0]] = (words[1], int(words[2]))
+    return chains
+
+
+def check_scan(report, design, chains, block_chains=None, balance_pct=5.0):
     masters = {c["name"]: c["master"] for c in design["components"]}
     plain = [n for n, m in masters.items() if PLAIN_FLOP.match(m)]
     scan = {n for n, m in masters.items() if SCAN_FLOP.match(m)}
@@ -240,26 +250,33 @@ def check_scan(report, design, chains):
     for net, terminals in loads_of.items():
         for terminal in terminals:
             net_of_pin[terminal] = net
+    unknown = set()
+
     def next_stage(net, index):
         # Buffers and inverters may stand between chain elements, and a flop's
-        # output also feeds its functional loads, so search through them.
-        frontier = [net]
+        # output also feeds its functional loads, so search through them. A hardened
+        # lane passes its own chain on, with the flops that its stitch reported.
+        frontier = [(net, 0)]
         for _ in range(24):
             following = []
-            for current in frontier:
+            for current, passed in frontier:
                 for inst, pin in loads_of.get(current, []):
                     if inst == "PIN" and pin == "scan_out[%d]" % index:
-                        return "end", None
+                        return "end", None, passed
                     master = masters.get(inst, "")
                     if SCAN_FLOP.match(master) and pin == "SI":
-                        return "flop", inst
+                        return "flop", inst, passed
                     if PASS_THROUGH.match(master) and pin == "A":
-                        following.append(net_of_pin.get((inst, "Y")))
-                    # A hardened lane carries its own chain from scan_in[i] to scan_out[i].
+                        following.append((net_of_pin.get((inst, "Y")), passed))
                     if master == "lma_lane" and pin.startswith("scan_in["):
-                        following.append(net_of_pin.get((inst, pin.replace("scan_in", "scan_out"))))
-            frontier = [n for n in following if n]
-        return "lost", None
+                        if block_chains is None or pin not in block_chains:
+                            unknown.add(pin)
+                            end, flops = pin.replace("scan_in", "scan_out"), 0
+                        else:
+                            end, flops = block_chains[pin]
+                        following.append((net_of_pin.get((inst, end)), passed + flops))
+            frontier = [(n, passed) for n, passed in following if n]
+        return "lost", None, 0
 
     seen = set()
     lengths = []
@@ -268,7 +285,8 @@ def check_scan(report, design, chains):
         net = net_of_pin.get(("PIN", "scan_in[%d]" % index))
         length = 0
         while net:
-            kind, inst = next_stage(net, index)
+            kind, inst, passed = next_stage(net, index)
+            length += passed
             if kind == "end":
                 complete += 1
                 break
@@ -282,6 +300,15 @@ def check_scan(report, design, chains):
     report.item("scan chains", complete == chains and missing == 0,
                 "%d of %d reach their scan_out, lengths %s, %d flops on no chain" % (
                     complete, chains, lengths, missing))
+    if unknown:
+        report.item("lane chain lengths", False, "no length for lane pins %s" % " ".join(sorted(unknown)))
+
+    # Shift time is set by the longest chain.
+    average = sum(lengths) / len(lengths) if lengths else 0.0
+    over = 100.0 * (max(lengths) / average - 1.0) if average else 100.0
+    report.item("scan balance", over <= balance_pct,
+                "longest %d flops, %.1f%% over the average of %.1f (at most %.0f%%)" % (
+                    max(lengths, default=0), over, average, balance_pct))
 
 
 def check_settings(report, settings, wanted):
@@ -344,7 +371,8 @@ def cluster(report, design, sizes, settings, args):
         report.item("lane channels", all(0 <= g <= 12.0 for g in gaps), "west-east gaps %s um (at most 12)" % (
             ["%.1f" % g for g in gaps]))
     check_macro_pairs(report, design, sizes, "fakeram_256x128", 8, 0.0, 12.0)
-    check_scan(report, design, 20)
+    block_chains = read_block_chains(args.lane_chains) if args.lane_chains else None
+    check_scan(report, design, 20, block_chains)
     check_settings(report, settings, {"max_routing_layer": "M7", "min_routing_layer": "M2"})
 
 
@@ -354,6 +382,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", help="flow settings file holding the routing layers")
+    parser.add_argument("--lane-chains", help="the lane's chain lengths as its stitch wrote them")
     parser.add_argument("--util-low", type=float, default=45.0)
     parser.add_argument("--util-high", type=float, default=56.0)
     args = parser.parse_args()
