@@ -149,16 +149,19 @@ scan-cluster:
 	    $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER)/lma_lane.v -f sim/scan/cluster.f); \
 	  $(call passed,lma_cluster_scan_tb,$(SCAN_CLUSTER)/sim.log,scan); exit $$traced
 
-# Three broken copies: the first SI pin of the cluster tied low, scan_in[3] of
-# u_lane0 (chain 3) tied low, and the first SI pin of the lane tied low, which
-# breaks one chain in each of the four lanes.
+# Four broken copies: the first SI pin of the cluster tied low, scan_in[3] of
+# u_lane0 (chain 3) tied low, u_lane0's scan_out[3] cut from the cluster flops behind
+# it, and the first SI pin of the lane tied low, which breaks one chain in each of
+# the four lanes.
 scan-cluster-bad: scan-cluster
-	@mkdir -p $(SCAN_CLUSTER_BAD)/flop $(SCAN_CLUSTER_BAD)/entry $(SCAN_CLUSTER_BAD)/lane
+	@mkdir -p $(SCAN_CLUSTER_BAD)/flop $(SCAN_CLUSTER_BAD)/entry $(SCAN_CLUSTER_BAD)/link $(SCAN_CLUSTER_BAD)/lane
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_CLUSTER)/lma_cluster.v > $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v
 	sed "0,/\.scan_in({[^,]*,/s//.scan_in({1'b0,/" $(SCAN_CLUSTER)/lma_cluster.v > $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v
+	sed "0,/\.scan_out({[^,]*,/s//.scan_out({scan_link_cut,/" $(SCAN_CLUSTER)/lma_cluster.v > $(SCAN_CLUSTER_BAD)/link/lma_cluster.v
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_CLUSTER)/lma_lane.v > $(SCAN_CLUSTER_BAD)/lane/lma_lane.v
 	! cmp -s $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v
 	! cmp -s $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v
+	! cmp -s $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/link/lma_cluster.v
 	! cmp -s $(SCAN_CLUSTER)/lma_lane.v $(SCAN_CLUSTER_BAD)/lane/lma_lane.v
 	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/flop,\
 	  $(SCAN_CLUSTER_BAD)/flop/lma_cluster.v --block $(SCAN_CLUSTER)/lma_lane.v,\
@@ -166,6 +169,9 @@ scan-cluster-bad: scan-cluster
 	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/entry,\
 	  $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v --block $(SCAN_CLUSTER)/lma_lane.v,\
 	  $(SCAN_CLUSTER)/cells.v $(SCAN_CLUSTER_BAD)/entry/lma_cluster.v $(SCAN_CLUSTER)/lma_lane.v -f sim/scan/cluster.f)
+	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/link,\
+	  $(SCAN_CLUSTER_BAD)/link/lma_cluster.v --block $(SCAN_CLUSTER)/lma_lane.v,\
+	  $(SCAN_CLUSTER)/cells.v $(SCAN_CLUSTER_BAD)/link/lma_cluster.v $(SCAN_CLUSTER)/lma_lane.v -f sim/scan/cluster.f)
 	$(call scan_refused,lma_cluster_scan_tb,$(SCAN_CLUSTER_BAD)/lane,\
 	  $(SCAN_CLUSTER)/lma_cluster.v --block $(SCAN_CLUSTER_BAD)/lane/lma_lane.v,\
 	  $(SCAN_CLUSTER)/cells.v $(SCAN_CLUSTER)/lma_cluster.v $(SCAN_CLUSTER_BAD)/lane/lma_lane.v -f sim/scan/cluster.f)

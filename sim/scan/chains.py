@@ -20,7 +20,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$", re.S)
 BIT = re.compile(r"\\\S+|[^\s,{}]+")
 
 Netlist = collections.namedtuple("Netlist", "name path ports cells loads aliases")
-Chain = collections.namedtuple("Chain", "flops inverters blocks problem")
+Chain = collections.namedtuple("Chain", "flops inverters blocks problem parts")
 Block = collections.namedtuple("Block", "chains scan_flops")
 
 
@@ -104,21 +104,22 @@ def trace(chain, netlist, blocks):
     flops = 0
     inverters = 0
     passed = []
+    parts = []
     visited = set()
     while True:
         found = following(net, netlist, blocks)
         ports = [item for item in found if item[0] == "port"]
         nexts = [item for item in found if item[0] != "port"]
         if ports and ports[0][1] == target and not nexts:
-            return Chain(flops, inverters + ports[0][2], passed, None)
+            return Chain(flops, inverters + ports[0][2], passed, None, parts)
         if len(nexts) != 1:
             where = f"after {flops} flops at net {net.strip()}"
             if not nexts:
-                return Chain(flops, inverters, passed, f"reaches no scan input {where}")
-            return Chain(flops, inverters, passed, f"branches to {len(nexts)} scan inputs {where}")
+                return Chain(flops, inverters, passed, f"reaches no scan input {where}", parts)
+            return Chain(flops, inverters, passed, f"branches to {len(nexts)} scan inputs {where}", parts)
         kind, name, inverted = nexts[0]
         if name in visited:
-            return Chain(flops, inverters, passed, f"loops back to {name}")
+            return Chain(flops, inverters, passed, f"loops back to {name}", parts)
         visited.add(name)
         inverters += inverted
 
@@ -128,22 +129,26 @@ def trace(chain, netlist, blocks):
             instance, rank = name
             block = blocks[netlist.cells[instance][0]]
             if rank >= len(block.chains):
-                return Chain(flops, inverters, passed, f"enters {instance} at scan_in[{rank}], which has no chain")
+                return Chain(flops, inverters, passed, f"enters {instance} at scan_in[{rank}], which has no chain", parts)
             inner = block.chains[rank]
             if inner.problem:
-                return Chain(flops, inverters, passed, f"enters {instance} chain {rank}, which {inner.problem}")
+                return Chain(flops, inverters, passed, f"enters {instance} chain {rank}, which {inner.problem}", parts)
             flops += inner.flops
             inverters += inner.inverters
             passed.append(name)
+            parts.append([f"{instance} chain {rank}", inner.flops])
             net = netlist.cells[instance][1].get(f"scan_out[{rank}]")
             if net is None:
-                return Chain(flops, inverters, passed, f"leaves {instance} chain {rank} to nothing")
+                return Chain(flops, inverters, passed, f"leaves {instance} chain {rank} to nothing", parts)
             continue
 
         flops += 1
+        if not parts or parts[-1][0] != "own":
+            parts.append(["own", 0])
+        parts[-1][1] += 1
         net = netlist.cells[name][1].get("QN")
         if net is None:
-            return Chain(flops, inverters, passed, f"flop {name} drives nothing")
+            return Chain(flops, inverters, passed, f"flop {name} drives nothing", parts)
 
 
 def enable_reach(netlist, blocks):
@@ -189,7 +194,11 @@ def check(netlist, blocks, label):
     faults = 0
     chains = [trace(chain, netlist, blocks) for chain in range(chain_count)]
     for chain, result in enumerate(chains):
-        through = "".join(f", through {instance} chain {rank}" for instance, rank in result.blocks)
+        # The order of own flops and block chains, where a block is on the chain.
+        through = ""
+        if result.blocks:
+            through = ", " + " then ".join(f"{flops} own flops" if part == "own" else f"{part} ({flops} flops)"
+                                            for part, flops in result.parts)
         if result.problem:
             faults += 1
             print(f"chains: {label}chain {chain} {result.problem}")
