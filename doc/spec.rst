@@ -282,12 +282,16 @@ leaves each 482 ps inside after 27 ps of uncertainty, more than half of the
 period. A register next to the port needs about 60 ps (clock to output or
 setup plus a port buffer), so either side has over 300 ps in hand.
 
-A lane's scan chain ends are not registered at the spine: the west lanes'
-``scan_out`` wires cross the die to the east edge, about 195 um and 190 ps
-with their buffers, within the cluster's 40% scan budget. The lane therefore
-gives its ``scan_out`` ports 65% of the period outside (591 ps), which leaves
-909 - 591 - 27 = 291 ps inside after the lane's mean clock arrival and about
-60 ps in hand for that wire. Its scan inputs keep 40%.
+A lane's scan chain ends are not registered at the spine's port band. Each is
+captured instead by the first flop of a tail that the cluster's stitch builds
+next to the lane's scan pins (see Scan). Outside the lane, a ``scan_out`` port
+then drives at most about 45 um of wire into a flop's scan input, which needs
+under 60 ps at SS with the setup time. The scan outputs therefore take the
+same 40% of the period outside as the scan inputs and the other partition
+ports (364 ps). This leaves 909 - 364 - 27 = 518 ps after the lane's mean
+clock arrival for the path from the last flop of a chain to its pin, which
+crosses the lane from the bank row and met with 119 ps in hand on the routed
+lane.
 
 Clocking
 --------
@@ -363,8 +367,43 @@ Scan
 
 Full scan with mux-D scan flops, swapped and stitched by our own database
 script in placement order. The kit's scan flop has an inverted output only, so
-chains invert. Each lane has 4 chains and the cluster 4 of its own, 20 at the
-cluster ports. ``scan_en`` gets a buffer tree at each level.
+chains invert. ``scan_en`` gets a buffer tree at each level.
+
+Each lane has 4 chains, cut into equal strips of its flops. The cluster has 20
+chains at its ports. The longest chain sets the shift time, and no chain may be
+more than 5% longer than the average of the 20.
+
+============  ===============  ===============  ==============================================
+chains        in               out              contents
+============  ===============  ===============  ==============================================
+0 to 15       ``scan_in[k]``   ``scan_out[k]``  a lane chain, then a tail of cluster flops
+16 to 19      ``scan_in[k]``   ``scan_out[k]``  the cluster flops that no tail takes
+============  ===============  ===============  ==============================================
+
+The lane's stitch writes its chain lengths next to its placement, because the
+abstract does not give them, and the cluster's stitch reads them. It sizes the
+16 tails and the 4 chains of the remaining cluster flops to make all 20 as near
+equal as the flop count allows. Each lane's tails take the free flops nearest
+its scan pins and grow in turn, each by the free flop nearest its end. The
+first flop of every tail is then next to the lane's pin.
+
+On the current netlists the lane chains hold 1,909 or 1,910 flops and the
+cluster 13,041 flops of its own.
+
+=====================  ====================  ====================
+chain                  before the tails      with the tails
+=====================  ====================  ====================
+lane chain at a port   1,909 to 1,910        2,179 to 2,180
+cluster's own chain    3,260 to 3,261        2,179 to 2,180
+longest over average   49.6%                 0.0%
+=====================  ====================  ====================
+
+A shift therefore takes 2,180 cycles against 3,261, a third less. On the routed
+cluster the first tail flop is 1.6 to 43 um from its lane pin. The links from
+the lane pins to these flops are timed in both modes, because the kit's scan
+flop checks its scan input whatever ``scan_en`` holds. They met setup with at
+least 9,516 ps in hand in shift mode and 425 ps in functional mode at SS, and
+hold with at least 50.6 ps at FF, without hold cells.
 
 ECO revision
 ------------
