@@ -107,7 +107,8 @@ signoff-ci-cluster:
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-cluster
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
-    check-floorplan-lane check-floorplan-bad equiv-lane sim-checks xcheck-bad scan-lane-bad contiguity-bad
+    check-floorplan-lane check-floorplan-bad equiv-lane equiv-cluster-bad sim-checks xcheck-bad scan-lane-bad contiguity-bad \
+    context-lag-bad bench-bad
 
 # EQUIVALENCE
 include tools/equiv.mk
