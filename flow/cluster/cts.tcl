@@ -81,23 +81,27 @@ foreach inst $srams {
 
   # Of the thirty nearest nets, keep the one that lands the SRAM nearest 15 ps early. The
   # placement estimate of a long tap is the least sure: one 136 um away was estimated at
-  # -17 ps and came out at -36 ps once routed. Taps within 40 um are taken where any exist.
-  set candidates {}
+  # -17 ps and came out at -36 ps once routed. Taps within 40 um are taken where one of
+  # them lands the SRAM 0 to 30 ps early. At the table's east end none did (the best
+  # came out 34 ps late, and 65 ps late once routed), so the farther ones are tried then.
+  set near {}
   foreach {net distance} [lrange $nearest 0 59] {
-    if {$distance <= 40 * $dbu} { lappend candidates $net $distance }
+    if {$distance <= 40 * $dbu} { lappend near $net $distance }
   }
-  if {![llength $candidates]} { set candidates [lrange $nearest 0 59] }
   set chosen ""
-  foreach {net distance} $candidates {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set offset [expr {[clock_arrival [get_pins [$inst getName]/clk] slow] - $mean}]
-    if {$chosen eq "" || abs($offset + 15) < abs($best_offset + 15)} {
-      set chosen $net
-      set best_offset $offset
-      set best_distance $distance
+  foreach candidates [list $near [lrange $nearest 0 59]] {
+    foreach {net distance} $candidates {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set offset [expr {[clock_arrival [get_pins [$inst getName]/clk] slow] - $mean}]
+      if {$chosen eq "" || abs($offset + 15) < abs($best_offset + 15)} {
+        set chosen $net
+        set best_offset $offset
+        set best_distance $distance
+      }
     }
+    if {$chosen ne "" && $best_offset >= -30 && $best_offset <= 0} break
   }
   $input disconnect
   $input connect $chosen

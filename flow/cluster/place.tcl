@@ -78,13 +78,16 @@ puts [format "south band: x %.2f to %.2f um, y %.2f to %.2f um, %d blocked stret
   [expr {double($band_y0) / $units}] [expr {double($band_y1) / $units}] $stretches]
 
 # FIRST PLACEMENT
-global_placement -density 0.55
+# At 0.55 the spine's logic packed against the table and left the west third of the
+# spine almost empty, and the hold cells added after routing then gave the router
+# over 3,000 markers there. At 0.45 it spreads over the whole spine.
+global_placement -density 0.45
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 write_db $out_dir/3_1_place_gp.odb
 write_def $out_dir/3_1_place_gp.def
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -skip_initial_place -timing_driven -density 0.55
+global_placement -skip_initial_place -timing_driven -density 0.45
 
 # REPAIR
 estimate_parasitics -placement
