@@ -232,27 +232,26 @@ clear by valid bits alone, the 5 stages from the spine to the report slice.
 Outlines and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis gave 25,584 cells for the lane (7,637 flops, 113 clock
-gates, 4,266 um2 of standard cells) and 24,884 for the cluster's own logic
-(12,966 flops). The cluster's count is well over the 17,000 estimate because
-of storage that the interface fixes: the four candidate buffers of 8 entries
-of about 190 bits with their spine registers hold about 6,100 flops, the four
-beat FIFOs of 8 beats about 2,700, and the read-data registers of the ten
-SRAMs 1,152.
+After the window change and with D = 6, synthesis gives 22,040 cells for the
+lane (5,718 flops, 3,551 um2 of standard cells) and 25,642 for the cluster's
+own logic (13,041 flops). The cluster's count is well over the 17,000
+estimate because of storage that the interface fixes: the four candidate
+buffers of 8 entries of about 190 bits with their spine registers hold about
+6,100 flops, the four beat FIFOs of 8 beats about 2,700, and the read-data
+registers of the ten SRAMs 1,152.
 
 The lane's core holds the standard cells plus the 5,618 um2 of banks at 53%
 on the routed database. Scan flops are counted at their own size, and 15% is
-allowed for repair, hold cells and the tree, which added 12% at placement
-and 1.96% of hold cells after the tree. With an aspect of 1.5:1 and the bank
-row of four pairs (4 x (2 x 16.72 + 6) = 157.8 um) as the least width, this
-gives a core of 177.93 x 118.80 um and a die of 180.09 x 120.96 um. The routed
-lane sits at 52.5%.
+allowed for repair, hold cells and the tree. With an aspect of 1.5:1 this
+gives a core of 169.78 x 113.40 um and a die of 171.94 x 115.56 um (19,869
+um2), wider than the bank row of four pairs (4 x (2 x 16.72 + 6) = 157.8 um).
+The routed lane sits at 52.7%. The outline is frozen with the RTL.
 
 The cluster's die follows from the lanes and the spine: two lanes and the
-10.81 um channel give 373.19 um of width, and two lanes and the 110.16 um
-spine give 354.24 um of height (1.08 um margins included). The spine is the
-84 um table SRAMs plus two bands of about 13 um for the lane port registers
-and the westbound candidate wires.
+10.8 um channel give 356.89 um of width, and two lanes and the spine give
+347.49 um of height (1.08 um margins included). The spine is the 84 um table
+SRAMs plus a north band of 13 um and a south band of 17 um for the lane port
+registers and the westbound candidate wires.
 
 Timing budgets
 --------------
