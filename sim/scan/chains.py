@@ -9,7 +9,7 @@ import sys
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICGx\d+\w*_ASAP7_75t_\w+$")
 PASS_CELL = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)")
