@@ -105,6 +105,17 @@ foreach inst $srams {
   }
   $input disconnect
   $input connect $chosen
+
+  # A far tap's wire is split at the driver, which moves halfway along it, since 136 um
+  # of wire into the buffer broke the 70 ps clock slew limit.
+  if {$best_distance > 40 * $dbu} {
+    set source [lindex [lmap term [$chosen getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+    lassign [$source getAvgXY] found source_x source_y
+    set buffer [$block findInst [$driver getName]]
+    $buffer setLocation [expr {($source_x + $pin_x) / 2}] [expr {($source_y + $mouth_y) / 2}]
+    estimate_parasitics -placement
+    set best_offset [expr {[clock_arrival [get_pins [$inst getName]/clk] slow] - $mean}]
+  }
   if {$best_offset < -30 || $best_offset > 0} {
     puts [format "sram tap: %s is %+.1f ps from the mean at SS, out of the window" [$inst getName] $best_offset]
   }

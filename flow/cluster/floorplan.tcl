@@ -60,11 +60,13 @@ set meta_height [microns [$meta_master getHeight]]
 # M2 is left to the cells. The south band also takes the SRAMs' read data, whose pins
 # sit low on the channel edges, and the registers in front of the south lanes'
 # configuration and input pins. At 13 um its router markers stayed within 5 um of those
-# lane pins, so it is 4 um taller.
+# lane pins, so it was made 4 um taller. With the narrower die of the 64-byte-window lane
+# the same logic sat in a band 16 um shorter, and routing bent its nets round so that 22
+# pins under the half-0 pairs broke the slew limit, so the band is 4 um taller again.
 set margin 1.08
 set sram_channel 6.0
 set north_band 13.0
-set south_band 17.0
+set south_band 21.0
 set lane_channel 10.8
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set table_width [expr {5 * $pair_width}]
