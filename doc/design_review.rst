@@ -25,8 +25,8 @@ runs are in ``runs/``.
    * - R2
      - A class-8 hit retired before bytes 8 to 15 of a 16-byte literal had arrived, so a gap in the stream lost the match.
      - serious
-     - Positions are hashed only when their 16 context bytes are present or their segment has ended, and the context is captured at hashing.
-     - bench ``+test=gap16+multimatch+duplicate``
+     - Positions are hashed only when their 16 context bytes are present or their segment has ended. The context is read from the window's store when the hit retires, and the scoreboard asserts on every retire that it is still there (28 bytes below the tap at most).
+     - bench ``+test=gap16+multimatch+duplicate``; lane bench ``+test=lane_window_lead``; ``make context-lag-bad``
    * - R3
      - Clearing the window at a segment start lost hits at the end of the previous segment, and cleared zeros or stale bytes gave false reports across flows.
      - serious
@@ -36,7 +36,7 @@ runs are in ``runs/``.
      - A contiguous 1,500-byte segment on one lane holds the stream at 2.1 B/cycle, and a run of zero bytes sends every probe to one bank word.
      - serious
      - ``s_axis_lane_ready`` and the interleaving rule, a constant term in each H3 class, and merged identical probes.
-     - bench ``+test=workload`` (7.86 B/cycle), ``+test=zeros`` (rate check), ``+test=contiguous``
+     - bench ``+test=workload`` (7.53 B/cycle at D = 6), ``+test=zeros`` (rate check), ``+test=contiguous``
    * - R5
      - Ready arrives two registers late on ``in_`` and ``cand_``.
      - minor
@@ -123,10 +123,10 @@ runs are in ``runs/``.
      - A segment open at the reset is gone, and the lane takes the next beat for it as a new segment. No report comes from bytes taken before the reset.
      - bench ``+test=reset_straddle``
    * - W3
-     - The context store adds a slot for every tap advance, which may change the bank queue depth that the rate needs.
-     - minor
-     - Synthesis at several queue depths and a workload run at the chosen depth.
-     - runs/ record of the queue depth choice (result to be filled in)
+     - Once the context copies are gone the lane shrinks, and choosing D to bring a lane nearest its 24,000-cell estimate would pick a deeper queue whose extra cells serve only the count.
+     - serious
+     - D is set to bring the whole cluster nearest 113,000 cells while the workload keeps 7.2 bytes a cycle on three seeds. With the cluster's own logic above its estimate that is the smallest depth whose rate holds.
+     - run record of the queue depth choice: D = 6, lane 22,040 cells, cluster 113,802, workload 7.53, 7.49 and 7.48 B/cycle
    * - W4
      - The scoreboard fills while a bank queue is also full. A hit that waits for a candidate credit keeps its slot, and its context is read from the window as far below the tap as the tap has advanced, at most about 28 bytes.
      - serious

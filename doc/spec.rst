@@ -249,9 +249,12 @@ The routed lane sits at 52.7%. The outline is frozen with the RTL.
 
 The cluster's die follows from the lanes and the spine: two lanes and the
 10.8 um channel give 356.89 um of width, and two lanes and the spine give
-347.49 um of height (1.08 um margins included). The spine is the 84 um table
-SRAMs plus a north band of 13 um and a south band of 17 um for the lane port
-registers and the westbound candidate wires.
+351.54 um of height (1.08 um margins included). The spine is the 84 um table
+SRAMs plus a north band of 13 um and a south band of 21 um for the lane port
+registers and the westbound candidate wires. The south band also takes the
+table SRAMs' read data and the registers in front of the south lanes'
+configuration and input pins; at 17 um, 22 of its pins broke the slew limit
+once routed (run 19).
 
 Timing budgets
 --------------

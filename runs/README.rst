@@ -182,6 +182,78 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,840
      - ``014-cluster-signoff-band-mesh.rst``
 
+   * - 15
+     - b4c2208
+     - lane
+     - synthesis at D = 6, 7, 8; workload on three seeds
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,551 (D = 6)
+     - ``015-window-queue-depth.rst``
+
+   * - 16
+     - 01ff7ca
+     - lane
+     - routed, GDS, sign-off PASS, recorded
+     - +52.5
+     - 0
+     - +8.6
+     - 0/0/0
+     - 0
+     - 4,524
+     - ``016-lane-new-rtl-signoff.rst``
+
+   * - 17
+     - 07966b5
+     - cluster
+     - detailed route, 3,027 markers
+     - --
+     - --
+     - --
+     - 7 tracks
+     - 3,027
+     - 7,956
+     - ``017-cluster-new-lane.rst``
+
+   * - 18
+     - 07966b5 + far taps
+     - cluster
+     - detailed route, 3,251 markers
+     - --
+     - --
+     - --
+     - --
+     - 3,251
+     - 7,985
+     - ``017-cluster-new-lane.rst``
+
+   * - 19
+     - f8b196a
+     - cluster
+     - routed, GDS, sign-off OPEN (slew)
+     - +7.8
+     - 0
+     - +9.9
+     - 3 tracks
+     - 0
+     - 7,890
+     - ``017-cluster-new-lane.rst``
+
+   * - 20
+     - d0cf795
+     - cluster
+     - routed, GDS, sign-off PASS, recorded
+     - +39.3
+     - 0
+     - +12.0
+     - 1 track
+     - 0
+     - 7,907
+     - ``018-cluster-signoff-pass.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so

@@ -1,4 +1,20 @@
 name,figure,value
+cluster,bench_cycles,11168
+cluster,bench_report_latency_max_cycles,39
+cluster,bench_sustained_bytes_per_cycle,7.53
+cluster,bench_zeros_bytes_per_cycle,1.12
+cluster,cell_area_um2,7907.23
+cluster,core_area_um2,41566.8
+cluster,die_area_um2,125460
+cluster,excepted_endpoints,0
+cluster,exceptions,1
+cluster,hold_slack_ns,0.01204
+cluster,period_ns,0.909
+cluster,power_mw,162.261
+cluster,setup_slack_ns,0.039342
+cluster,synth_cells,25628
+cluster,timed_endpoints,69328
+cluster,wire_length_um,619933
 lane,bench_cycles,5176
 lane,cell_area_um2,4523.56
 lane,core_area_um2,12101.6
