@@ -254,6 +254,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,907
      - ``018-cluster-signoff-pass.rst``
 
+   * - 21
+     - dd37259
+     - both
+     - make signoff from an empty build/, SIGNOFF PASS at both levels
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``019-clean-make-signoff.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
