@@ -68,3 +68,35 @@ equiv-cluster-bad: synth-cluster
 	( $(call equivalence,$(CLUSTER_EQUIV_BAD),lma_cluster,lma_cluster.v,$(CLUSTER_DIR)/synth/stages,$(CLUSTER_MACRO_LIBS),--trace difference.vcd) ); \
 	  python3 tools/equiv_job.py difference --status $$? --port s_axis_tready \
 	    --report $(CLUSTER_EQUIV_BAD)/report.json --trace $(CLUSTER_EQUIV_BAD)/difference.vcd
+
+# ECO REVISION
+# Each level's ECO netlist against its base netlist, register by register and with the
+# scan chains, so scan_en stays free. The cluster's lanes are compared at their pins
+# through the ECO lane's Liberty view.
+# $(call eco_equivalence,FOLDER,BASE,ECO,TOP,BOX_LIBS)
+eco_equivalence = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/base.v && cp $(3) $(1)/in/eco.v && \
+  $(if $(5),cp $(5) $(1)/in/ &&) cd -P $(1) && \
+  $(EQUIV) in/base.v in/eco.v --top $(4) $(addprefix --lib ,$(EQUIV_LIBS) $(LANE_MACRO_LIBS)) \
+    $(addprefix --lib in/,$(notdir $(5))) $(if $(filter lma_cluster,$(4)),--lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib) \
+    --paired --clock clk --report report.json --log eqcheck.log --threads $(NUM_CORES) --wall $(EQUIV_BUDGET)
+
+.PHONY: equiv-eco equiv-eco-lane equiv-eco-cluster equiv-eco-lane-bad
+
+equiv-eco: equiv-eco-lane equiv-eco-cluster
+
+equiv-eco-lane: eco-lane
+	$(call eco_equivalence,$(LANE_ECO_DIR)/equiv,$(LANE_DIR)/6_final.v,$(LANE_ECO_DIR)/6_final.v,lma_lane)
+
+equiv-eco-cluster: eco-cluster
+	$(call eco_equivalence,$(CLUSTER_ECO_DIR)/equiv,$(CLUSTER_DIR)/6_final.v,$(CLUSTER_ECO_DIR)/6_final.v,lma_cluster,$(LANE_ECO_VIEWS_DIR)/lma_lane_slow.lib)
+
+# A copy of the ECO lane with one hold buffer drawn as an inverter must be found
+# different (exit 1); no answer (exit 2) or a crash fails.
+equiv-eco-lane-bad: eco-lane
+	@mkdir -p $(LANE_ECO_DIR)/equiv_bad
+	sed '0,/^ HB1xp67_ASAP7_75t_R /s//  INVx1_ASAP7_75t_R /' $(LANE_ECO_DIR)/6_final.v > $(LANE_ECO_DIR)/equiv_bad/eco_inverter.v
+	! cmp -s $(LANE_ECO_DIR)/6_final.v $(LANE_ECO_DIR)/equiv_bad/eco_inverter.v
+	( $(call eco_equivalence,$(LANE_ECO_DIR)/equiv_bad/run,$(LANE_DIR)/6_final.v,$(LANE_ECO_DIR)/equiv_bad/eco_inverter.v,lma_lane) ); \
+	  status=$$?; grep -q '"verdict": *"NOT-EQUIVALENT"' $(LANE_ECO_DIR)/equiv_bad/run/report.json && test $$status -eq 1 \
+	  || { echo "equiv-eco-lane-bad: the inverter was not found (exit $$status)"; exit 1; }
+	@echo "equiv-eco-lane-bad: the inverted buffer was found different"
