@@ -81,6 +81,9 @@ floorplan-cluster place-cluster: synth-cluster
 	@echo "$@: flow/cluster/cluster.mk is not written yet"; exit 1
 endif
 
+# ECO REVISION
+include eco/eco.mk
+
 cells-cluster: synth-cluster
 	python3 flow/cell_report.py $(CLUSTER_NETLIST)
 
@@ -121,25 +124,7 @@ include tools/sta.mk
 include checks/checks.mk
 
 # HAND-OFF VIEWS
-# Each level's GDS, abstract, netlist, Liberty and SPEF for each corner, and the
-# constraints of both modes. The constraints source the sign-off command's SDC helper.
-HANDOFF_DIR = build/handoff
-
-.PHONY: handoff handoff-lane handoff-cluster signoff
-
-handoff: handoff-lane handoff-cluster
-
-handoff-lane: gds-lane views-lane
-	rm -rf $(HANDOFF_DIR)/lane && mkdir -p $(HANDOFF_DIR)/lane/sdc
-	cp $(LANE_DIR)/6_final.gds $(HANDOFF_DIR)/lane/lma_lane.gds
-	cp $(LANE_VIEWS) $(HANDOFF_DIR)/lane/
-	cp constraints/lma_common.sdc constraints/lma_lane_func.sdc constraints/lma_lane_shift.sdc $(HANDOFF_DIR)/lane/sdc/
-
-handoff-cluster: gds-cluster views-cluster
-	rm -rf $(HANDOFF_DIR)/cluster && mkdir -p $(HANDOFF_DIR)/cluster/sdc
-	cp $(CLUSTER_DIR)/6_final.gds $(HANDOFF_DIR)/cluster/lma_cluster.gds
-	cp $(CLUSTER_HANDOFF_VIEWS) $(HANDOFF_DIR)/cluster/
-	cp constraints/lma_common.sdc constraints/lma_cluster_func.sdc constraints/lma_cluster_shift.sdc $(HANDOFF_DIR)/cluster/sdc/
+include flow/handoff.mk
 
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command on each, the own checks on

@@ -7,8 +7,9 @@ file mkdir $views_dir/sdc
 
 # VIEW CONSTRAINTS
 # The timing model would count the driving cell on the clock port into every arc, so the
-# views are written from a copy of the constraints without set_driving_cell.
-foreach path [list $::env(SDC) [file join [file dirname $::env(SDC)] lma_common.sdc]] {
+# views are written from a copy of the constraints without set_driving_cell. Every file
+# beside the mode's SDC is copied, since a mode's file sources others from its folder.
+foreach path [glob [file join [file dirname $::env(SDC)] *.sdc]] {
   set stream [open $path]
   set lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*set_driving_cell\s}]
   close $stream
