@@ -1,0 +1,54 @@
+# HAND-OFF SESSION
+# One mode and corner a session, from the hand-off folder alone: its netlist, SPEF and
+# resolved SDC, and for the cluster the lane's hand-off LEF and Liberty. The kit's
+# LEFs and libraries are the only other files read.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set process [dict get {slow SS typical TT fast FF} $corner]
+set folder $::env(HANDOFF)
+set top $::env(DESIGN_TOP)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
+
+set lib_dir $platform_dir/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  foreach {group release} {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+if {[info exists ::env(LANE_HANDOFF)]} {
+  read_lef $::env(LANE_HANDOFF)/lma_lane.lef
+  read_liberty $::env(LANE_HANDOFF)/lma_lane_$corner.lib
+}
+
+read_verilog $folder/$top.v
+link_design $top
+read_spef $folder/${top}_$corner.spef
+read_sdc $folder/sdc/${top}_$::env(MODE).sdc
+
+# FIGURES
+proc slack_of {delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -format slack_only -digits 2}
+  foreach line [split $text \n] {
+    if {[llength $line] == 2 && [string is double -strict [lindex $line end]]} { return [lindex $line end] }
+  }
+  return ""
+}
+set summary [open $::env(SUMMARY) w]
+foreach {name delay} {setup_ps max hold_ps min} {
+  set slack [slack_of $delay]
+  if {$slack eq ""} {
+    puts "handoff $top $::env(MODE) $corner: FAIL no $name slack"
+    exit 1
+  }
+  puts $summary "$name $slack"
+  puts "handoff $top $::env(MODE) $corner: $name $slack"
+}
+close $summary
