@@ -8,8 +8,12 @@ CHECK_LANE_LEF = $(LANE_DIR)/views/lma_lane.lef
 CHECK_CLUSTER_NETLIST = $(CLUSTER_DIR)/6_final.v
 CHECK_CLUSTER_DEF = $(CLUSTER_DIR)/6_final.def
 CHECK_CLUSTER_SPEF = $(CHECKS_DIR)/lma_cluster.spef
-CHECK_LANE_IR = build/signoff/lane-*/report.json
-CHECK_CLUSTER_IR = build/signoff/cluster-*/report.json
+CHECK_CLUSTER_DB = $(CLUSTER_DIR)/6_final.odb
+CHECK_LANE_VIEWS = $(LANE_DIR)/views
+CHECK_LANE_IR = build/signoff/lane-final/report.json
+CHECK_CLUSTER_IR = build/signoff/cluster-full/report.json
+# The ECO revision runs the same checks on its own layouts, with _eco constraints.
+CHECK_SDC_SUFFIX =
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 ECO_SESSIONS = func_slow func_fast shift_fast
 
@@ -18,13 +22,13 @@ ECO_SESSIONS = func_slow func_fast shift_fast
 # $(call lane_session,MODE,CORNER,EXTRA SDC): the lane alone with its own SDC.
 # $(call flat_session,MODE,CORNER,CLUSTER SDC): the cluster with every lane linked flat.
 lane_session = FLOW_HOME=$(FLOW_HOME) CORNER=$(2) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
-  LANE_SPEF=$(LANE_DIR)/views/lma_lane_$(2).spef SDC="constraints/lma_lane_$(1).sdc $(3)"
+  LANE_SPEF=$(CHECK_LANE_VIEWS)/lma_lane_$(2).spef SDC="constraints/lma_lane_$(1)$(CHECK_SDC_SUFFIX).sdc $(3)"
 flat_session = FLOW_HOME=$(FLOW_HOME) MODE=$(1) CORNER=$(2) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
-  LANE_SPEF=$(LANE_DIR)/views/lma_lane_$(2).spef CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
+  LANE_SPEF=$(CHECK_LANE_VIEWS)/lma_lane_$(2).spef CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
   CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) SDC="$(3)"
 
 # CLUSTER PARASITICS
-$(CHECK_CLUSTER_SPEF): $(CLUSTER_DIR)/6_final.odb checks/extract.tcl
+$(CHECK_CLUSTER_SPEF): $(CHECK_CLUSTER_DB) checks/extract.tcl
 	@mkdir -p $(CHECKS_DIR)
 	FLOW_HOME=$(FLOW_HOME) DATABASE=$< SPEF=$@ EXTRACT_OPTIONS='$(EXTRACT_OPTIONS)' \
 	  $(call timing,checks/extract.tcl) > $(CHECKS_DIR)/extract.log 2>&1 || { rm -f $@; exit 1; }
@@ -36,7 +40,7 @@ flat-timing: $(CHECK_CLUSTER_SPEF)
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
 	  rm -f $(CHECKS_DIR)/flat/$$session.txt; \
-	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$$mode.sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
+	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$$mode$(CHECK_SDC_SUFFIX).sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
 	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/flat/$$session.log 2>&1 || status=1; \
 	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|insertion\|skew\|tap_min\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
 	done; exit $$status

@@ -107,3 +107,20 @@ eco-touch-bad: eco-lane eco-cluster
 	  > $(ECO_TOUCH_DIR)/bad/cluster_sram.log; test $$? -ne 0
 	@grep '^FAIL cluster_sram: .*(fakeram_256x[0-9]*) changed' $(ECO_TOUCH_DIR)/bad/cluster_sram.log
 	@echo "eco-touch-bad: both broken inputs failed as they must"
+
+# OWN CHECKS ON THE ECO REVISION
+# Flat timing and the layout targets, on the ECO layouts and constraints.
+ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_SDC_SUFFIX=_eco \
+  CHECK_LANE_NETLIST=$(LANE_ECO_DIR)/6_final.v CHECK_LANE_DEF=$(LANE_ECO_DIR)/6_final.def \
+  CHECK_LANE_LEF=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef CHECK_LANE_VIEWS=$(LANE_ECO_VIEWS_DIR) \
+  CHECK_CLUSTER_NETLIST=$(CLUSTER_ECO_DIR)/6_final.v CHECK_CLUSTER_DEF=$(CLUSTER_ECO_DIR)/6_final.def \
+  CHECK_CLUSTER_DB=$(CLUSTER_ECO_DIR)/6_final.odb \
+  CHECK_LANE_IR=build/signoff/lane-eco/report.json CHECK_CLUSTER_IR=build/signoff/cluster-eco/report.json
+
+.PHONY: flat-timing-eco targets-eco
+
+flat-timing-eco: eco-cluster views-lane-eco
+	@$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS)
+
+targets-eco:
+	@$(MAKE) --no-print-directory targets $(ECO_CHECKS)
