@@ -14,7 +14,7 @@ CHECK_LANE_IR = build/signoff/lane-final/report.json
 CHECK_CLUSTER_IR = build/signoff/cluster-full/report.json
 # The ECO revision runs the same checks on its own layouts, with _eco constraints.
 CHECK_SDC_SUFFIX =
-FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_SESSIONS = func_slow func_typical func_fast shift_slow shift_fast
 ECO_SESSIONS = func_slow func_fast shift_fast
 
 .PHONY: flat-timing flat-timing-bad targets targets-bad eco-projection eco-projection-bad
@@ -40,7 +40,7 @@ flat-timing: $(CHECK_CLUSTER_SPEF)
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
 	  rm -f $(CHECKS_DIR)/flat/$$session.txt; \
-	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$$mode$(CHECK_SDC_SUFFIX).sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
+	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$${mode}$(CHECK_SDC_SUFFIX).sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
 	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/flat/$$session.log 2>&1 || status=1; \
 	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|insertion\|skew\|tap_min\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
 	done; exit $$status
@@ -95,7 +95,7 @@ targets-bad: $(CHECKS_DIR)/bad/lane_slvt.def $(CHECKS_DIR)/bad/lane_ir/report.js
 # $(call eco_sessions,SDC,DIR,SESSIONS)
 eco_sessions = mkdir -p $(2) && rm -f $(2)/*.txt && for session in $(3); do \
 	  mode=$${session%_*}; corner=$${session\#*_}; \
-	  $(call lane_session,$$mode,$$corner,$(1)) ECO_LIST=$(2)/lane_$$session.txt \
+	  $(call lane_session,$${mode},$$corner,$(1)) ECO_LIST=$(2)/lane_$$session.txt \
 	    $(call timing,checks/eco_projection.tcl) > $(2)/lane_$$session.log 2>&1 || exit 1; \
 	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$$mode.sdc $(1)) ECO_LIST=$(2)/flat_$$session.txt \
 	    $(call timing,checks/eco_projection.tcl) > $(2)/flat_$$session.log 2>&1 || exit 1; \

@@ -389,18 +389,18 @@ equal as the flop count allows. Each lane's tails take the free flops nearest
 its scan pins and grow in turn, each by the free flop nearest its end. The
 first flop of every tail is then next to the lane's pin.
 
-On the current netlists the lane chains hold 1,909 or 1,910 flops and the
+On the netlists of run 20 the lane chains hold 1,429 or 1,430 flops and the
 cluster 13,041 flops of its own.
 
 =====================  ====================  ====================
 chain                  before the tails      with the tails
 =====================  ====================  ====================
-lane chain at a port   1,909 to 1,910        2,179 to 2,180
-cluster's own chain    3,260 to 3,261        2,179 to 2,180
-longest over average   49.6%                 0.0%
+lane chain at a port   1,429 to 1,430        1,795 to 1,796
+cluster's own chain    3,260 to 3,261        1,795 to 1,796
+longest over average   81.6%                 0.0%
 =====================  ====================  ====================
 
-A shift therefore takes 2,180 cycles against 3,261, a third less. On the routed
+A shift therefore takes 1,796 cycles against 3,261, 45% fewer. On the routed
 cluster the first tail flop is 1.6 to 43 um from its lane pin. The links from
 the lane pins to these flops are timed in both modes, because the kit's scan
 flop checks its scan input whatever ``scan_en`` holds. They met setup with at
@@ -417,3 +417,18 @@ adds, resizes or moves at most 4% of a level's instances, none by more than
 10 um, and still meets setup, insertion delay and the hold-buffer share. The
 base closure keeps margins that hold the ECO to 2% or less: data slew is
 repaired to about 130 ps and hold keeps a few ps of margin.
+
+The ECO stage (``eco/eco.tcl``) starts from a level's routed database and
+writes a new one beside it, so ``make`` still builds the base revision as it
+was. It removes the fill, locks every base cell in place, repairs on the
+extracted wires of the routed layout, routes the changed nets, and fills again.
+Locking the base cells means that only new cells are legalized, so no base cell
+moves. Slew is repaired to 90% of the 120 ps limit. Hold is repaired only where
+it fails: the base layouts meet hold at 10 ps already (the projection counted
+no failing endpoint), and with any positive hold margin the repair pads every
+endpoint that meets hold narrowly, over a thousand in the lane, which alone
+would spend the ECO's allowance. The cluster's ECO is timed on the ECO lane's
+views, so a lane ECO that moved a port's timing would show at the spine.
+
+Each ECO constraint file reads its mode's base file and then the two changes,
+so the revisions cannot drift apart in anything else.

@@ -1,0 +1,204 @@
+Kununurra-LMA integration notes
+===============================
+
+Kununurra-LMA is delivered as one hardened block, ``lma_cluster``, of
+356.886 x 351.54 um in ASAP7, which holds four copies of the hardened lane
+partition ``lma_lane`` and 10 table SRAMs. It runs on one clock, ``clk``, at
+909 ps, and takes one supply pair, VDD and VSS. Two revisions are delivered:
+the base revision and the ECO revision, which differ only in repair buffers and
+in the constraints they are signed off against. Pins, outline, grid and clock
+tree are the same in both.
+
+These notes give what chip integration needs to place, power, clock and time
+the block. Ports and their protocol are in the interface note; sizes and their
+derivation are in the block specification.
+
+Hand-off
+--------
+
+``make handoff`` writes one folder for each revision and level under
+``build/handoff/REVISION/LEVEL`` (REVISION is ``base`` or ``eco``, LEVEL is
+``lane`` or ``cluster``). The cluster's folder is the block for the chip; the
+lane's is the partition that the cluster was built and timed with, and is
+needed for flat timing across the hierarchy.
+
+================================  ==========================================================
+file                              content
+================================  ==========================================================
+``TOP.gds``                       the layout, lanes merged in for the cluster, SRAMs as empty cells
+``TOP.lef``                       abstract: pins, supply straps, and an obstruction over the
+                                  whole outline on every layer the block uses
+``TOP.v``                         the routed netlist, scan chains stitched
+``TOP_slow.lib``, ``_typical``,   timing model at SS, TT and FF, written one corner a session
+``_fast``
+``TOP_slow.spef``, ``_typical``,  the layout tool's extraction of the routed layout; ASAP7 has one
+``_fast``                         set of RC rules, so the three files hold the same parasitics
+``sdc/TOP_func.sdc``              functional mode, resolved (see Constraints)
+``sdc/TOP_shift.sdc``             scan shift mode, resolved
+``MANIFEST``                      SHA-256 of every file in the folder
+================================  ==========================================================
+
+TOP is ``lma_cluster`` or ``lma_lane``. The SRAMs are the kit's
+``fakeram_256x64`` and ``fakeram_256x128``, whose LEF, Liberty and GDS come
+from the kit, not from the hand-off.
+
+Pins
+----
+
+Every signal pin of the cluster is on M4 on the west or east edge. The west
+edge takes the input stream, the clock, the reset and the scan inputs, and the
+east edge takes the report stream and the scan outputs, so data flows west to
+east across the spine. Pin heights are from the die's lower edge.
+
+=======  =====  ====  ======================================================  ==============
+edge     layer  pins  ports                                                   y, um
+=======  =====  ====  ======================================================  ==============
+west     M4     121   ``scan_in[19:0]``                                       119.100 to 136.428
+                      ``scan_en``, ``rst_n``                                  137.340, 138.252
+                      ``s_axis_tdata[63:0]``                                  139.164 to 198.204
+                      ``clk``                                                 175.788
+                      ``s_axis_tkeep``, ``tlast``, ``tready``, ``tuser``,     199.116 to 229.212
+                      ``tvalid``, ``s_axis_lane_ready[3:0]``
+east     M4     176   ``scan_out[19:0]``                                      118.716 to 121.452
+                      ``m_axis_tuser[88:0]``                                  121.596 to 134.268
+                      ``m_axis_tdata[63:0]``                                  134.412 to 229.452
+                      ``m_axis_tlast``, ``tvalid``, ``tready``                229.596 to 229.884
+=======  =====  ====  ======================================================  ==============
+
+The north and south edges have no signal pins, since the lanes fill them. Each
+lane's 364 pins are on M5 on its own spine edge (its south edge, as drawn in
+the lane's LEF), and its ``clk`` pin is at x = 85.980 um, the middle of that
+edge.
+
+Clock
+-----
+
+``clk`` enters on the west edge at y = 175.788 um, on the spine's centre line.
+A single tree inside the block drives every flop and SRAM of the spine and
+every lane's clock pin, and the lanes' own trees continue from there. The block
+has no clock gates that the chip must control; its own gates are held open in
+test by ``scan_en``. Insertion delay, from the ``clk`` pin to the registers,
+measured flat over every flop and SRAM of the block with the lanes linked in
+(``make flat-timing-eco``, run 23; the base revision has the same tree):
+
+======  ==============  ==============  ==========  ===============
+corner  earliest, ps    latest, ps      skew, ps    SRAM taps, ps
+======  ==============  ==============  ==========  ===============
+SS      346.5           396.5           50.0        -19.2 or later
+TT      264.4           301.0           36.6        -9.6 or later
+FF      214.2           248.0           33.8        -4.3 or later
+======  ==============  ==============  ==========  ===============
+
+The Liberty models carry this latency in their arcs, so the chip's tree need
+only balance the ``clk`` pin against its other sinks. Clock transition is
+held to 70 ps inside the block, and the block's constraints drive ``clk`` by a
+``BUFx2_ASAP7_75t_R``.
+
+Supplies
+--------
+
+VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, with
+VDD and VSS alternating, running the full height of the die (34 straps of each
+rail in the LEF). The chip's bumps or its own mesh must land on these straps.
+Under them the block has an M8 mesh and M7 straps that drop onto the spine's
+and the lanes' M6 straps, M5 straps and M1 rails; the SRAMs are fed by M5
+straps over their M4 supply bars.
+
+The block's static IR drop was signed off with the supply fed as under 16 um
+bumps: three feed points over 14 um of a strap, every 50 um up the die, on the
+VDD straps at x = 8.28 + 43.2k um and the VSS straps at x = 26.68 + 43.2k um
+(the cluster's sign-off configuration lists every point). Under that
+feed the cluster took 1.18% of the supply and the lane inside it 0.28%, 1.46%
+in all, against a share of 1.5% for each level and 3% for the block (run 20).
+A chip feed that is sparser than this needs its own drop analysis.
+
+Scan
+----
+
+There are 20 chains, ``scan_in[k]`` to ``scan_out[k]``, all shifted by
+``scan_en`` high at the scan clock on ``clk``. Chains 0 to 15 run through lane
+k/4's chain k mod 4 and then through a tail of spine flops; chains 16 to 19
+hold the remaining spine flops. Every chain is 1,795 or 1,796 flops long (run
+20), so a full shift takes 1,796 cycles. The kit's scan flop has an inverted
+output only, so each chain inverts at every flop: a pattern is inverted an even
+or odd number of times by chain length, 1,795 (odd) or 1,796 (even). The
+exact length of each chain is in ``build/cluster/scan_chains.txt`` after the
+layout.
+
+Shift mode is constrained at a 10 ns period, with 4 ns of every scan port's
+cycle given to the chip (``sdc/TOP_shift.sdc``). In functional mode
+``scan_en`` must be held low; the functional constraints hold it at 0.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, which the
+resolved constraints name as a reference register. The chip's side of each
+path must fit in the budget below, and the rest of the 909 ps cycle, less 27 ps
+of setup uncertainty, is the block's.
+
+================================================  =========  ==========
+ports                                             mode       chip, ps
+================================================  =========  ==========
+``s_axis_*`` inputs and outputs, ``rst_n``        func       320
+``m_axis_*`` outputs, ``m_axis_tready``           func       450
+``scan_en``, ``scan_in*``, ``scan_out*``          func       364 (40%)
+every port                                        shift      4,000
+================================================  =========  ==========
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints,
+and every output carries 4 fF. Hold is checked at every port with 0 ps of
+external delay. Between the lanes and the spine each crossing is one
+register-to-register path with 400 ps of the cycle on the spine's side.
+
+Constraints
+-----------
+
+Each mode's SDC in the hand-off is written by the timing tool from the routed
+layout: the project's constraints source a helper that finds the register at
+the mean clock arrival, and the resolved file names that register instead, so
+it stands alone. A fresh session that reads only the hand-off netlist, SPEF and
+SDC (and the kit's libraries) reproduces sign-off's hold within 2 ps and reads
+setup up to 16 ps worse, because its SPEF is the layout tool's extraction,
+which is more pessimistic than sign-off's own (``make handoff-timing``; run
+24 gives each figure).
+
+Keep-outs
+---------
+
+The block's LEF obstructs M1 to M9 over the whole outline, so no chip wiring
+may cross it; its supply straps are the only metal that the chip's wiring
+joins. Pins lie on the die edge on M4, about 0.9 um apart, so the chip should
+keep standard cells at least 2 um from the west and east edges between y =
+118 and 231 um to leave room for its wires to enter on M4. Outside those spans
+the block may abut other blocks, provided the chip's rows and its M1 rails stop
+at the outline. The block's rows end 1.08 um inside the die.
+
+Estimates
+---------
+
+The SRAMs have a typical-corner view only. Sign-off and our own checks time
+them at every corner with that view and a 10% derate, so every figure on a path
+into or out of an SRAM is an estimate, as are the SRAM clock-tap figures above,
+the block's power (162.3 mW at the workload, run 20) and its IR drop, in which
+the SRAMs count only their Liberty energy.
+
+Revisions
+---------
+
+The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
+data transition limit from 160 to 120 ps. Its layouts are the base layouts
+with repair buffers added: 14 in each lane and 44 in the spine, none of the
+base instances moved or resized, and no SRAM, lane, pin, outline or clock-tree
+change (``make eco-touch``; sign-off's frozen check agrees). Both revisions are
+equivalent register by register. Use the ECO revision's views with the ECO
+constraints and the base revision's with the base ones; the two cannot be
+mixed, because the base views do not meet the 120 ps limit.
+
+=================================  ======================  ======================
+figure                             base                    ECO
+=================================  ======================  ======================
+hold uncertainty                   5 ps                    10 ps
+data transition limit              160 ps                  120 ps
+added instances                    --                      lane 14, cluster 44
+=================================  ======================  ======================
