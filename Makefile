@@ -127,11 +127,13 @@ include checks/checks.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# Both levels from the checkout to GDS, the sign-off command on each, the own checks on
-# the routed layouts and the hand-off views. Every step runs even where one before it
-# fails, and the target fails if any did.
-SIGNOFF_STEPS = signoff-lane signoff-cluster flat-timing targets eco-projection \
-  check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad handoff
+# Both levels of both revisions from the checkout to GDS, the sign-off command on each
+# configuration, the own checks on the routed layouts and the hand-off views. Every step
+# runs even where one before it fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-lane signoff-lane-eco signoff-cluster signoff-cluster-eco \
+  flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
+  equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad \
+  picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

@@ -30,8 +30,13 @@ if {[info exists ::env(LANE_HANDOFF)]} {
 
 read_verilog $folder/$top.v
 link_design $top
-read_spef $folder/${top}_$corner.spef
-read_sdc $folder/sdc/${top}_$::env(MODE).sdc
+# With SIGNOFF_SPEF the sign-off run's own extraction stands in for the hand-off's.
+if {[info exists ::env(SIGNOFF_SPEF)]} {
+  read_spef $::env(SIGNOFF_SPEF)
+} else {
+  read_spef $folder/${top}_$corner.spef
+}
+read_sdc $folder/sdc/${top}_$::env(MODE)_$corner.sdc
 
 # FIGURES
 proc slack_of {delay} {

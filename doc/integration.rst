@@ -33,8 +33,9 @@ file                              content
 ``_fast``
 ``TOP_slow.spef``, ``_typical``,  the layout tool's extraction of the routed layout; ASAP7 has one
 ``_fast``                         set of RC rules, so the three files hold the same parasitics
-``sdc/TOP_func.sdc``              functional mode, resolved (see Constraints)
-``sdc/TOP_shift.sdc``             scan shift mode, resolved
+``sdc/TOP_func_CORNER.sdc``       functional mode at CORNER (slow, typical, fast), resolved
+                                  (see Constraints)
+``sdc/TOP_shift_CORNER.sdc``      scan shift mode at CORNER, resolved
 ``MANIFEST``                      SHA-256 of every file in the folder
 ================================  ==========================================================
 
@@ -154,15 +155,32 @@ register-to-register path with 400 ps of the cycle on the spine's side.
 Constraints
 -----------
 
-Each mode's SDC in the hand-off is written by the timing tool from the routed
-layout: the project's constraints source a helper that finds the register at
-the mean clock arrival, and the resolved file names that register instead, so
-it stands alone. A fresh session that reads only the hand-off netlist, SPEF and
-SDC (and the kit's libraries) reproduces sign-off's hold within 2 ps and reads
-setup up to 16 ps worse, because its SPEF is the layout tool's extraction,
-which is more pessimistic than sign-off's own (``make handoff-timing``; run
-24 gives each figure).
+The project's constraints set the port budgets against the register nearest
+the mean clock arrival, which a helper of the sign-off command finds in the
+session. The hand-off SDCs are written by the timing tool from the routed
+layout, one corner at a time, and name that register instead, so each file
+stands alone. The register differs by corner, which is why there is a file for
+each mode and corner. Read the file of the corner being timed.
 
+``make handoff-timing`` reads each revision's hand-off in a fresh session for
+each mode at SS and FF, with nothing else but the kit's libraries (run 24):
+
+* With the hand-off SPEF, hold comes within 1.4 ps of sign-off's at every mode
+  and corner (at FF in the cluster it reads 1.4 ps better), and setup reads up to 25 ps lower (the cluster's functional
+  setup at SS, +14.2 against +39.3 ps), because the hand-off SPEF is the layout
+  tool's extraction, which puts more load on long wires than sign-off's own.
+  The Liberty models were written from the same SPEF, so they carry the same
+  pessimism.
+* With sign-off's extraction in place of the hand-off SPEF, the same session
+  gives sign-off's hold at every mode and corner and its functional setup at
+  SS within 1 ps. The netlist and the resolved constraints are therefore those
+  that were signed off.
+* Setup at FF in functional mode reads up to 16.2 ps lower than sign-off's
+  with either SPEF, on the lane's ``scan_out`` ports, because sign-off's own
+  session at FF names a later reference register than the one the
+  timing tool chose. The cluster's shift-mode setup at SS reads 7.6 ps lower;
+  that difference was not traced. These paths have over 200 ps of slack, and
+  neither figure is judged by the check.
 Keep-outs
 ---------
 

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Included by the top Makefile after the layouts and the ECO. For each revision and
-# level: GDS, abstract LEF, netlist, Liberty and SPEF at each corner, and one SDC for
-# each mode, resolved by the timing tool so that it sources nothing. The lane's
+# level: GDS, abstract LEF, netlist, Liberty and SPEF at each corner, and an SDC for
+# each mode and corner, resolved by the timing tool so that it sources nothing. The lane's
 # abstract is the partition's, and the cluster's is the block's for the chip.
 HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func shift
@@ -11,15 +11,19 @@ HANDOFF_TIMING_CORNERS = slow fast
 handoff_copy = rm -rf $(1) && mkdir -p $(1)/sdc && cp $(3) $(1)/$(2).gds && \
   cp $(4)/$(2).lef $(4)/$(2).v $(foreach corner,$(LANE_VIEW_CORNERS),$(4)/$(2)_$(corner).lib $(4)/$(2)_$(corner).spef) $(1)/
 
-# $(call handoff_sdc,FOLDER,LEVEL,TOP,DATABASE,SDC_SUFFIX,ENV): each mode's constraints,
-# read on the routed layout with its slow-corner parasitics and written out flat.
-handoff_sdc = for mode in $(HANDOFF_MODES); do \
-	  $(6) LEVEL=$(2) DESIGN_TOP=$(3) DATABASE=$(4) SPEF=$(1)/$(3)_slow.spef \
-	    SDC=constraints/lma_$(2)_$${mode}$(5).sdc RESOLVED_SDC=$(1)/sdc/$(3)_$$mode.sdc \
-	    $(call layout,flow/resolve_sdc.tcl) > $(1)/sdc/$$mode.log 2>&1 || { tail -20 $(1)/sdc/$$mode.log; exit 1; }; \
-	  ! grep -n '^ *source\|/opt/\|$(CURDIR)' $(1)/sdc/$(3)_$$mode.sdc || { echo "$(1): $$mode SDC is not resolved"; exit 1; }; \
-	  rm $(1)/sdc/$$mode.log; \
-	done && (cd $(1) && sha256sum *.* sdc/*.sdc > MANIFEST)
+# $(call handoff_sdc,FOLDER,LEVEL,TOP,DATABASE,SDC_SUFFIX,ENV): the constraints of each
+# mode at each corner, read on the routed layout with that corner alone and its
+# parasitics, and written out flat. The port budgets name the register nearest the
+# mean clock arrival, which differs by corner (16 ps at FF in the lane against a
+# register chosen over both corners at once), so each corner gets its own file.
+handoff_sdc = for mode in $(HANDOFF_MODES); do for corner in $(LANE_VIEW_CORNERS); do \
+	  sdc=$(1)/sdc/$(3)_$${mode}_$${corner}.sdc; \
+	  $(6) LEVEL=$(2) DESIGN_TOP=$(3) DATABASE=$(4) CORNERS=$$corner SPEF=$(1)/$(3)_$${corner}.spef \
+	    SDC=constraints/lma_$(2)_$${mode}$(5).sdc RESOLVED_SDC=$$sdc \
+	    $(call layout,flow/resolve_sdc.tcl) > $$sdc.log 2>&1 || { tail -20 $$sdc.log; exit 1; }; \
+	  ! grep -n '^ *source\|/opt/\|$(CURDIR)' $$sdc || { echo "$$sdc is not resolved"; exit 1; }; \
+	  rm $$sdc.log; \
+	done; done && (cd $(1) && sha256sum *.* sdc/*.sdc > MANIFEST)
 
 .PHONY: handoff handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco handoff-timing
 
@@ -44,19 +48,33 @@ handoff-cluster-eco: gds-cluster-eco views-cluster-eco
 
 # HAND-OFF TIMING
 # A fresh session for each revision, level, mode and corner reads only the hand-off
-# (and the kit), and its setup and hold slack must come within 2 ps of the sign-off
-# run of that configuration. Every session runs, so one miss does not hide the others.
+# (and the kit). Its slack may read worse than the sign-off run of that configuration,
+# since the hand-off SPEF is the layout tool's extraction, but never more than 2 ps
+# better. The same session with sign-off's own extraction in place of that SPEF must
+# give sign-off's hold at every mode and corner and its functional setup at SS within
+# 1 ps, which holds the netlist and the resolved SDC to what was signed off. Setup at the
+# other corners and in shift mode is listed only: sign-off reads the kit's clock gates
+# without their enable conditions, and a plain session does not. Every session runs,
+# so one miss does not hide the others.
 HANDOFF_SETS = base/lane:lane-final base/cluster:cluster-full eco/lane:lane-eco eco/cluster:cluster-eco
+HANDOFF_SPEF_CORNERS = slow:SS typical:TT fast:FF
+
+# $(call handoff_session,FOLDER,RUN,MODE,CORNER,OUT,EXTRA)
+handoff_session = env FLOW_HOME=$(FLOW_HOME) HANDOFF=$(1) DESIGN_TOP=lma_$${level} MODE=$(3) CORNER=$(4) \
+  SUMMARY=$(1)/$(5)/$(3)_$(4).txt $$(test $$level = cluster && echo LANE_HANDOFF=$$(dirname $(1))/lane) $(6) \
+  $(call timing,checks/handoff_timing.tcl) > $(1)/$(5)/$(3)_$(4).log 2>&1 || status=1; \
+  grep '^handoff ' $(1)/$(5)/$(3)_$(4).log
 
 handoff-timing:
 	@status=0; for set in $(HANDOFF_SETS); do \
 	  folder=$(HANDOFF_DIR)/$${set%%:*}; run=build/signoff/$${set#*:}; level=$${folder##*/}; \
-	  top=lma_$$level; lane=$$(dirname $$folder)/lane; mkdir -p $$folder/timing; \
+	  rm -rf $$folder/timing $$folder/timing_signoff_spef; mkdir -p $$folder/timing $$folder/timing_signoff_spef; \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_CORNERS); do \
-	    FLOW_HOME=$(FLOW_HOME) HANDOFF=$$folder DESIGN_TOP=$$top MODE=$$mode CORNER=$$corner \
-	      SUMMARY=$$folder/timing/$${mode}_$$corner.txt $$(test $$level = cluster && echo LANE_HANDOFF=$$lane) \
-	      $(call timing,checks/handoff_timing.tcl) > $$folder/timing/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep '^handoff ' $$folder/timing/$${mode}_$$corner.log; \
+	    process=$$(echo $(HANDOFF_SPEF_CORNERS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	    $(call handoff_session,$$folder,$$run,$${mode},$${corner},timing); \
+	    $(call handoff_session,$$folder,$$run,$${mode},$${corner},timing_signoff_spef,SIGNOFF_SPEF=$$run/parasitics/$$process.spef); \
 	  done; done; \
 	  python3 checks/handoff_compare.py $$folder/timing $$run/report.json || status=1; \
+	  python3 checks/handoff_compare.py $$folder/timing_signoff_spef $$run/report.json --tolerance-ps 1 --pessimism-ps 1 --binding \
+	    || status=1; \
 	done; exit $$status

@@ -15,6 +15,22 @@ cluster,setup_slack_ns,0.039342
 cluster,synth_cells,25628
 cluster,timed_endpoints,69328
 cluster,wire_length_um,619933
+cluster_eco,bench_cycles,11168
+cluster_eco,bench_report_latency_max_cycles,39
+cluster_eco,bench_sustained_bytes_per_cycle,7.53
+cluster_eco,bench_zeros_bytes_per_cycle,1.12
+cluster_eco,cell_area_um2,7911.17
+cluster_eco,core_area_um2,41566.8
+cluster_eco,die_area_um2,125460
+cluster_eco,excepted_endpoints,0
+cluster_eco,exceptions,1
+cluster_eco,hold_slack_ns,0.00704
+cluster_eco,period_ns,0.909
+cluster_eco,power_mw,162.267
+cluster_eco,setup_slack_ns,0.039153
+cluster_eco,synth_cells,25628
+cluster_eco,timed_endpoints,69328
+cluster_eco,wire_length_um,619995
 lane,bench_cycles,5176
 lane,cell_area_um2,4523.56
 lane,core_area_um2,12101.6
@@ -28,3 +44,16 @@ lane,setup_slack_ns,0.052496
 lane,synth_cells,22032
 lane,timed_endpoints,30536
 lane,wire_length_um,228690
+lane_eco,bench_cycles,5176
+lane_eco,cell_area_um2,4524.38
+lane_eco,core_area_um2,12101.6
+lane_eco,die_area_um2,19868.9
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,1
+lane_eco,hold_slack_ns,0.00361
+lane_eco,period_ns,0.909
+lane_eco,power_mw,30.7777
+lane_eco,setup_slack_ns,0.052496
+lane_eco,synth_cells,22032
+lane_eco,timed_endpoints,30536
+lane_eco,wire_length_um,228700
