@@ -266,7 +266,34 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - ``019-clean-make-signoff.rst``
 
+   * - 22
+     - be00d8f
+     - lane ECO
+     - ECO on the routed lane, GDS, views, sign-off PASS (lane_eco), recorded
+     - +52.5
+     - 0
+     - +3.6
+     - --
+     - 0
+     - 4,524
+     - ``020-lane-eco.rst``
+
+   * - 23
+     - be00d8f
+     - cluster ECO
+     - ECO on the routed cluster with the ECO lanes, sign-off PASS (cluster_eco), recorded
+     - +39.2
+     - 0
+     - +7.0
+     - --
+     - 0
+     - 7,911
+     - ``021-cluster-eco.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
-they have no hold or DRC figure.
+they have no hold or DRC figure. The ECO runs' hold is at 10 ps of
+uncertainty; their overflow is not given because the ECO routes only the
+changed nets incrementally, and their DRC is sign-off's (clean beyond the stock
+rules).
