@@ -135,6 +135,8 @@ SIGNOFF_STEPS = signoff-lane signoff-lane-eco signoff-cluster signoff-cluster-ec
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad \
   picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
 
+.PHONY: signoff
+
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
