@@ -81,7 +81,7 @@ runs are in ``runs/``.
      - Spine capture registers clocked after the lane's port flops fail hold at 10 ps for about 944 bits, over the ECO allowance.
      - serious
      - Capture side clocked no later than launch side, margins kept in the base, ECO touch count held at 2%.
-     - run 8: projected ECO touch count 0.01% of the lane and 0.66% of the cluster; flat hold +4.5 ps at FF. The capture-before-launch rule itself is not checked pin by pin
+     - run 8: projected ECO touch count 0.01% of the lane and 0.66% of the cluster; flat hold +4.5 ps at FF. Runs 22 and 23, the ECO itself: 14 lane and 44 cluster instances added (0.05% and 0.10%), no boundary hold repair needed, flat hold +4.0 ps at FF with 10 ps of uncertainty. The capture-before-launch rule itself is not checked pin by pin
    * - R14
      - The 8-cycle latency fits only with a fall-through report FIFO.
      - minor
