@@ -290,6 +290,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,911
      - ``021-cluster-eco.rst``
 
+   * - 24
+     - be4d51b
+     - both, both revisions
+     - release: make signoff from an empty build/, SIGNOFF PASS on all four configurations, hand-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``022-release.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
