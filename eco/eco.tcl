@@ -39,15 +39,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew is repaired to 90% of the 120 ps limit and hold to 2 ps over the 10 ps
-# uncertainty. Setup is repaired only where an edit costs it. The repair itself lives
-# in the router's hook, with this fallback of plain incremental steps.
+# Slew is repaired to 90% of the 120 ps limit, and hold and setup only where they
+# fail. The repair itself lives in the layout tool's hook, with this fallback of plain
+# incremental steps.
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
   source $::env(ECO_REPAIR_HOOK)
 } else {
   global_route -start_incremental
   repair_design -slew_margin 10
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin 0
   repair_timing -setup -setup_margin 0
   detailed_placement -max_displacement 10
   global_route -end_incremental
