@@ -17,7 +17,7 @@ CLUSTER_SDC = constraints/lma_common.sdc constraints/lma_cluster_func.sdc
 CLUSTER_NETLIST = $(CLUSTER_DIR)/synth/lma_cluster.v
 
 LOAD = flow/load.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
-SCAN = flow/scan_swap.tcl flow/scan_stitch.tcl
+SCAN = flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 .PHONY: all synth floorplan place lane cluster ci test-model signoff-ci-lane signoff-ci-cluster check-floorplan-lane check-floorplan-bad \
         synth-lane floorplan-lane place-lane picture-lane cells-lane early-lane \

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
   }
   set location [$inst getLocation]
+  set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
 
@@ -26,6 +27,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections { [$scan_flop findITerm $pin] connect $net }
   [$scan_flop findITerm SE] connect $scan_enable
   if {$status ni {NONE UNPLACED}} {
+    $scan_flop setOrient $orient
     $scan_flop setLocation {*}$location
     $scan_flop setPlacementStatus $status
   }

@@ -29,7 +29,7 @@ CLUSTER_HANDOFF_VIEWS = $(CLUSTER_VIEWS_DIR)/lma_cluster.lef $(CLUSTER_VIEWS_DIR
 floorplan-cluster: synth-cluster
 	$(REDO) --log $(CLUSTER_DIR)/floorplan.log $(CLUSTER_DIR)/floorplan.stamp $(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.def \
 	  -- $(CLUSTER_NETLIST) $(CLUSTER_VIEWS) $(LOAD) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl \
-	     flow/scan_swap.tcl flow/utilization.tcl $(CLUSTER_SDC) \
+	     flow/scan_swap.tcl flow/spares.tcl flow/utilization.tcl $(CLUSTER_SDC) \
 	  -- $(CLUSTER_ENV) NETLIST=$(CLUSTER_NETLIST) $(call layout,flow/cluster/floorplan.tcl)
 
 # The lane's chain lengths come from its own stitch, since its abstract does not hold them.
@@ -39,7 +39,7 @@ place-cluster: floorplan-cluster
 	$(REDO) --log $(CLUSTER_DIR)/place.log $(CLUSTER_DIR)/place.stamp $(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.def \
 	  $(CLUSTER_DIR)/scan_chains.txt \
 	  -- $(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_LANE_LIB) $(LOAD) flow/cluster/place.tcl \
-	     flow/scan_stitch.tcl $(CLUSTER_LANE_CHAINS) flow/utilization.tcl $(CLUSTER_SDC) \
+	     $(SCAN) $(CLUSTER_LANE_CHAINS) flow/utilization.tcl $(CLUSTER_SDC) \
 	  -- $(CLUSTER_ENV) DATABASE=$(CLUSTER_DIR)/2_floorplan.odb LANE_SCAN_CHAINS=$(CLUSTER_LANE_CHAINS) \
 	     $(call layout,flow/cluster/place.tcl)
 

@@ -182,8 +182,14 @@ spread_pins [pin_names {scan_out* m_axis_tuser* m_axis_tdata* m_axis_tlast m_axi
 # POWER
 source [file join [file dirname [info script]] pdn.tcl]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_free_rows
+spare_grid 22.0 23.5
+
 # SCAN FLOPS
 source [file join [file dirname [info script]] .. scan_swap.tcl]
+spare_hold
 
 source [file join [file dirname [info script]] .. utilization.tcl]
 write_db $out_dir/2_floorplan.odb

@@ -82,6 +82,14 @@ puts [format "south band: x %.2f to %.2f um, y %.2f to %.2f um, %d blocked stret
 # spine almost empty, and the hold cells added after routing then gave the router
 # over 3,000 markers there. At 0.45 it spreads over the whole spine.
 global_placement -density 0.45
+
+# UNIT SPARES
+# The dense units have no region, so their modules go where the first placement put them.
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_units {arbiter u_arbiter. verify u_verify. report u_report. config u_config.}
+source [file join [file dirname [info script]] .. scan_swap.tcl]
+spare_hold
+
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 write_db $out_dir/3_1_place_gp.odb
 write_def $out_dir/3_1_place_gp.def

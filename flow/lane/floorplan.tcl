@@ -127,8 +127,14 @@ place_pin -pin_name clk -layer M5 -location [list $centre 0] -force_to_die_bound
 # POWER
 source [file join [file dirname [info script]] pdn.tcl]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_free_rows
+spare_grid 22.0 23.5
+
 # SCAN FLOPS
 source [file join [file dirname [info script]] .. scan_swap.tcl]
+spare_hold
 
 write_db $out_dir/2_floorplan.odb
 write_def $out_dir/2_floorplan.def
