@@ -252,25 +252,63 @@ proc spare_samples {} {
 }
 
 # UNITS
-# One module at the placed centre of each unit's registers. UNITS is a list of tag and
-# register-name prefix.
-proc spare_units {units} {
+# UNITS is a list of tag and register-name prefix. A unit's module goes where its reach
+# takes in the most of the unit's registers. For a compact unit that is its centre; the
+# verify compare and the configuration decoder lie in two groups on either side of the
+# table, and their mean lies over the SRAMs.
+proc spare_unit_centres {units reach_um} {
   set block [ord::get_db_block]
-  spare_free_rows
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set centres [dict create]
   foreach {tag prefix} $units {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
+    set points {}
     foreach inst [$block getInsts] {
       if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} continue
       set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {$count == 0} { error "spares: no register of unit $tag ($prefix)" }
-    set centre [spare_module $tag [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-    puts [format "spares: unit %s, %d registers, module at (%.1f, %.1f) um" $tag $count \
-      [expr {[lindex $centre 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $centre 1] / double([$block getDbUnitsPerMicron])}]]
+    if {[llength $points] == 0} { error "spares: no register of unit $tag ($prefix)" }
+    set step [expr {max(1, [llength $points] / 300)}]
+    set best {}
+    set best_count -1
+    for {set index 0} {$index < [llength $points]} {incr index $step} {
+      lassign [lindex $points $index] x y
+      set count 0
+      foreach point $points {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} { incr count }
+      }
+      if {$count > $best_count} {
+        set best [list $x $y]
+        set best_count $count
+      }
+    }
+    dict set centres $tag [list {*}$best [llength $points] $best_count]
   }
+  return $centres
+}
+
+# One module at each unit's point.
+proc spare_units {centres} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  spare_free_rows
+  dict for {tag centre} $centres {
+    lassign $centre x y count near
+    set placed [spare_module $tag $x $y]
+    puts [format "spares: unit %s, %d of %d registers within reach of (%.1f, %.1f) um, module at (%.1f, %.1f) um" \
+      $tag $near $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}]]
+  }
+}
+
+# Movable cells' locations, to undo a trial placement.
+proc spare_positions {} {
+  set positions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend positions $inst [$inst getLocation] }
+  }
+  return $positions
+}
+
+proc spare_restore {positions} {
+  foreach {inst location} $positions { $inst setLocation {*}$location }
 }

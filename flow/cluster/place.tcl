@@ -84,9 +84,16 @@ puts [format "south band: x %.2f to %.2f um, y %.2f to %.2f um, %d blocked stret
 global_placement -density 0.45
 
 # UNIT SPARES
-# The dense units have no region, so their modules go where the first placement put them.
+# The dense units have no region. Timing-driven placement takes the verify compare and
+# the configuration decoder about 30 um west of where the first placement leaves them,
+# so their centres come from a trial timing-driven placement, and every cell goes back
+# to its first placement before the modules are fixed.
 source [file join [file dirname [info script]] .. spares.tcl]
-spare_units {arbiter u_arbiter. verify u_verify. report u_report. config u_config.}
+set first_placement [spare_positions]
+global_placement -skip_initial_place -timing_driven -density 0.45
+set unit_centres [spare_unit_centres {arbiter u_arbiter. verify u_verify. report u_report. config u_config.} 23.5]
+spare_restore $first_placement
+spare_units $unit_centres
 source [file join [file dirname [info script]] .. scan_swap.tcl]
 spare_hold
 

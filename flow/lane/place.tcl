@@ -12,7 +12,7 @@ global_placement -density 0.60
 # UNIT SPARES
 # The dense units have no region, so their modules go where the first placement put them.
 source [file join [file dirname [info script]] .. spares.tcl]
-spare_units {steer u_steer. scoreboard u_scoreboard. queue0 gen_bank[0].u_queue. queue1 gen_bank[1].u_queue. queue2 gen_bank[2].u_queue. queue3 gen_bank[3].u_queue. queue4 gen_bank[4].u_queue. queue5 gen_bank[5].u_queue. queue6 gen_bank[6].u_queue. queue7 gen_bank[7].u_queue.}
+spare_units [spare_unit_centres {steer u_steer. scoreboard u_scoreboard. queue0 gen_bank[0].u_queue. queue1 gen_bank[1].u_queue. queue2 gen_bank[2].u_queue. queue3 gen_bank[3].u_queue. queue4 gen_bank[4].u_queue. queue5 gen_bank[5].u_queue. queue6 gen_bank[6].u_queue. queue7 gen_bank[7].u_queue.} 23.5]
 source [file join [file dirname [info script]] .. scan_swap.tcl]
 spare_hold
 
