@@ -110,7 +110,7 @@ signoff-ci-cluster:
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-cluster
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
-    check-floorplan-lane check-floorplan-bad equiv-lane equiv-cluster-bad sim-checks xcheck-bad scan-lane-bad contiguity-bad \
+    check-floorplan-lane check-floorplan-bad spare-reach-lane spare-reach-bad equiv-lane equiv-cluster-bad sim-checks xcheck-bad scan-lane-bad contiguity-bad \
     context-lag-bad bench-bad
 
 # EQUIVALENCE
@@ -122,6 +122,7 @@ include sim/sim.mk
 # OWN TIMING AND TARGET CHECKS
 include tools/sta.mk
 include checks/checks.mk
+include checks/spare.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -133,6 +134,7 @@ include flow/handoff.mk
 SIGNOFF_STEPS = signoff-lane signoff-lane-eco signoff-cluster signoff-cluster-eco \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad \
+  spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
   picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
 
 .PHONY: signoff

@@ -31,12 +31,57 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name, pin = words[1], None
+                    macros[name] = {"class": None, "pins": {}}
+                elif name is None or len(words) < 2:
+                    continue
+                elif words[0] == "END":
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+                elif words[0] == "CLASS" and pin is None:
+                    macros[name]["class"] = " ".join(w for w in words[1:] if w != ";")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    macros[name]["pins"][pin] = words[1]
+    return macros
+
+
 def statements(text, section):
     match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
     if not match:
         return []
     body = match.group(1)
     return [part.strip() for part in re.split(r"^\s*-\s", body, flags=re.M) if part.strip()]
+
+
+def declared(text, section):
+    match = re.search(r"^%s\s+(\d+)\s*;" % section, text, re.M)
+    return int(match.group(1)) if match else None
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def net_terminals(item):
+    # Routing follows the first "+" and its points would match as terminals, so
+    # only the part before it is read.
+    item = re.sub(r"\+\s*SYNTHESIZED\s*\)", ")", item)
+    head = re.split(r"\s\+\s", item.split(";")[0], maxsplit=1)[0]
+    name, rest = (re.split(r"\s+", head, maxsplit=1) + [""])[:2]
+    return unescape(name), [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
 
 
 def read_def(path):
@@ -46,6 +91,7 @@ def read_def(path):
     die = [float(v) / units for v in re.search(
         r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     design["die"] = die
+    design["declared"] = {section: declared(text, section) for section in ("COMPONENTS", "PINS", "NETS")}
     rows = []
     for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
@@ -73,9 +119,11 @@ def read_def(path):
         use = re.search(r"\+\s*USE\s+(\S+)", item)
         place = re.search(r"\+\s*(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         layer = re.search(r"LAYER\s+(\S+)", item)
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", item)
         pins.append({
             "name": words[0],
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "layer": layer.group(1) if layer else None,
@@ -88,10 +136,14 @@ def read_def(path):
                 blockages.append([int(v) / units for v in box.groups()])
     design["blockages"] = blockages
     nets = {}
+    connections = {}
     for item in statements(text, "NETS"):
         name = item.split()[0]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split(";")[0])
+        net, terminals = net_terminals(item)
+        connections[net] = terminals
     design["nets"] = nets
+    design["connections"] = connections
     return design
 
 
