@@ -17,7 +17,7 @@ CHECK_SDC_SUFFIX =
 FLAT_SESSIONS = func_slow func_typical func_fast shift_slow shift_fast
 ECO_SESSIONS = func_slow func_fast shift_fast
 
-.PHONY: flat-timing flat-timing-bad targets targets-bad eco-projection eco-projection-bad
+.PHONY: flat-timing flat-timing-bad targets targets-bad eco-projection eco-projection-bad placed-cells hold-classes
 
 # $(call lane_session,MODE,CORNER,EXTRA SDC): the lane alone with its own SDC.
 # $(call flat_session,MODE,CORNER,CLUSTER SDC): the cluster with every lane linked flat.
@@ -138,3 +138,26 @@ check-floorplan-cluster-bad: check-floorplan-cluster $(CHECKS_DIR)/bad/lane_chai
 	@$(call floorplan_cluster,$(CHECKS_DIR)/bad/lane_chains_grown.txt) > $(CHECKS_DIR)/bad/lane_chains_grown.log; test $$? -ne 0
 	@grep '^FAIL scan balance' $(CHECKS_DIR)/bad/lane_chains_grown.log
 	@echo "check-floorplan-cluster-bad: the grown lane chain failed as it must"
+
+# PLACED CELLS
+# Every cell of the routed levels by class, the cluster's total with its four lanes.
+placed-cells:
+	@mkdir -p $(CHECKS_DIR)
+	python3 flow/placed_cells.py --lane-def $(CHECK_LANE_DEF) --lane-netlist $(LANE_NETLIST) \
+	  --cluster-def $(CHECK_CLUSTER_DEF) --cluster-netlist $(CLUSTER_NETLIST) --lef $(CHECK_LANE_LEF) \
+	  | tee $(CHECKS_DIR)/placed_cells.txt
+
+# HOLD CELLS
+# The path class of every hold cell, on the routed databases with sign-off's fast-corner
+# extraction. It reads the sign-off runs, so it comes after them.
+HOLD_DIR = $(CHECKS_DIR)/hold
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	FLOW_HOME=$(FLOW_HOME) LEVEL=lane DATABASE=$(LANE_DIR)/6_final.odb SDC=constraints/lma_lane_func.sdc \
+	  SPEF=build/signoff/lane-final/parasitics/FF.spef LISTING=$(HOLD_DIR)/lane.txt \
+	  $(call layout,checks/hold_classes.tcl) > $(HOLD_DIR)/lane.log 2>&1 || { tail -20 $(HOLD_DIR)/lane.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) LEVEL=cluster DATABASE=$(CLUSTER_DIR)/6_final.odb SDC=constraints/lma_cluster_func.sdc \
+	  LANE_VIEWS=$(CHECK_LANE_VIEWS) SPEF=build/signoff/cluster-full/parasitics/FF.spef LISTING=$(HOLD_DIR)/cluster.txt \
+	  $(call layout,checks/hold_classes.tcl) > $(HOLD_DIR)/cluster.log 2>&1 || { tail -20 $(HOLD_DIR)/cluster.log; exit 1; }
+	@for level in lane cluster; do echo "== $$level"; sed -n '/^class /,/^total /p' $(HOLD_DIR)/$$level.log; \
+	  grep -h '^scan links\|^hold classes' $(HOLD_DIR)/$$level.log; done
