@@ -130,14 +130,30 @@ include flow/handoff.mk
 # SIGN-OFF
 # Both levels of both revisions from the checkout to GDS, the sign-off command on each
 # configuration, the own checks on the routed layouts and the hand-off views. Every step
-# runs even where one before it fails, and the target fails if any did.
-SIGNOFF_STEPS = signoff-lane signoff-lane-eco signoff-cluster signoff-cluster-eco \
+# runs even where one before it fails, and the target fails if any did. The four
+# sign-off runs go side by side once every layout is built; together they fit in
+# memory at these core counts. SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+SIGNOFF_RUNS = cluster:cluster-full:5 cluster_eco:cluster-eco:5 lane:lane-final:3 lane_eco:lane-eco:3
+SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
   picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
 
-.PHONY: signoff
+.PHONY: signoff signoff-runs
+
+signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco gds-cluster views-cluster gds-cluster-eco views-cluster-eco
+	@mkdir -p build/signoff; pids=; \
+	for run in $(SIGNOFF_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; out=$${rest%%:*}; cores=$${rest#*:}; \
+	  signoff run signoff/$$name.toml --out build/signoff/$$out -j $$cores $(SIGNOFF_ARGS) > build/signoff/$$out.log 2>&1 & \
+	  pids="$$pids $$!:$$out"; \
+	done; status=0; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || status=1; \
+	  echo "$${entry#*:}: $$(grep '^SIGNOFF' build/signoff/$${entry#*:}.log || echo 'no verdict')"; \
+	done; exit $$status
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

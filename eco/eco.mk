@@ -50,7 +50,7 @@ views-lane-eco: eco-lane
 	     DATABASE=$(LANE_ECO_DIR)/6_final.odb VIEWS_DIR=$(LANE_ECO_VIEWS_DIR) CORNER=$(corner) $(call layout,flow/abstract.tcl) &&) true'
 
 signoff-lane-eco: gds-lane-eco views-lane-eco
-	signoff run signoff/lane_eco.toml --out build/signoff/lane-eco -j 8
+	signoff run signoff/lane_eco.toml --out build/signoff/lane-eco -j 8 $(SIGNOFF_ARGS)
 
 # CLUSTER
 eco-cluster: droute-cluster views-lane-eco
@@ -79,7 +79,7 @@ picture-route-cluster-eco: eco-cluster
 	     LANE_LEF=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef openroad -exit -no_init flow/cluster/picture.tcl
 
 signoff-cluster-eco: gds-cluster-eco views-cluster-eco
-	signoff run signoff/cluster_eco.toml --out build/signoff/cluster-eco -j 6
+	signoff run signoff/cluster_eco.toml --out build/signoff/cluster-eco -j 6 $(SIGNOFF_ARGS)
 
 # TOUCH COUNTS
 # Instances added, removed, resized and moved against the base layout, at most 4% of a

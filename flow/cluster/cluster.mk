@@ -93,4 +93,4 @@ picture-route-cluster: droute-cluster
 	     LANE_LEF=$(CLUSTER_LANE_LEF) openroad -exit -no_init flow/cluster/picture.tcl
 
 signoff-cluster: gds-cluster
-	signoff run signoff/cluster.toml --out build/signoff/cluster-full -j 6
+	signoff run signoff/cluster.toml --out build/signoff/cluster-full -j 6 $(SIGNOFF_ARGS)

@@ -50,4 +50,4 @@ picture-route-lane: route-lane
 	     openroad -exit -no_init flow/picture.tcl
 
 signoff-lane: gds-lane views-lane
-	signoff run signoff/lane.toml --out build/signoff/lane-final -j 8
+	signoff run signoff/lane.toml --out build/signoff/lane-final -j 8 $(SIGNOFF_ARGS)
