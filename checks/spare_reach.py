@@ -35,6 +35,8 @@ SCAN_IN = re.compile(r"^scan_in(\[\d+\])?$")
 SCAN_OUT = re.compile(r"^scan_out(\[\d+\])?$")
 LANE_SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV)")
+# Repair also drives the scan enable tree with clock inverters.
+ENABLE_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLOCK_GATE = re.compile(r"^ICG")
 INVERTING = re.compile(r"^(INV|CKINV)")
 
@@ -380,7 +382,7 @@ def check_flops(report, netlist, modules):
         if enable is None:
             faults.append("SE open")
         else:
-            inversions, why = netlist.trace_back(enable, "scan_en", PASS_THROUGH)
+            inversions, why = netlist.trace_back(enable, "scan_en", ENABLE_BUFFER)
             if why:
                 faults.append("SE %s" % why)
             elif inversions % 2:

@@ -300,15 +300,20 @@ proc spare_units {centres} {
   }
 }
 
-# Movable cells' locations, to undo a trial placement.
+# Movable cells' locations, to undo a trial placement. Timing-driven placement may
+# remove buffers, so cells are kept by name.
 proc spare_positions {} {
   set positions {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend positions $inst [$inst getLocation] }
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend positions [$inst getName] [$inst getLocation] }
   }
   return $positions
 }
 
 proc spare_restore {positions} {
-  foreach {inst location} $positions { $inst setLocation {*}$location }
+  set block [ord::get_db_block]
+  foreach {name location} $positions {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setLocation {*}$location }
+  }
 }

@@ -10,9 +10,16 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -density 0.60
 
 # UNIT SPARES
-# The dense units have no region, so their modules go where the first placement put them.
+# The dense units have no region, and timing-driven placement moves some of them from
+# where the first placement leaves them (bank 6's queue by about 20 um). Their points
+# come from a trial timing-driven placement, and every cell goes back to its first
+# placement before the modules are fixed.
 source [file join [file dirname [info script]] .. spares.tcl]
-spare_units [spare_unit_centres {steer u_steer. scoreboard u_scoreboard. queue0 gen_bank[0].u_queue. queue1 gen_bank[1].u_queue. queue2 gen_bank[2].u_queue. queue3 gen_bank[3].u_queue. queue4 gen_bank[4].u_queue. queue5 gen_bank[5].u_queue. queue6 gen_bank[6].u_queue. queue7 gen_bank[7].u_queue.} 23.5]
+set first_placement [spare_positions]
+global_placement -skip_initial_place -timing_driven -density 0.60
+set unit_centres [spare_unit_centres {steer u_steer. scoreboard u_scoreboard. queue0 gen_bank[0].u_queue. queue1 gen_bank[1].u_queue. queue2 gen_bank[2].u_queue. queue3 gen_bank[3].u_queue. queue4 gen_bank[4].u_queue. queue5 gen_bank[5].u_queue. queue6 gen_bank[6].u_queue. queue7 gen_bank[7].u_queue.} 23.5]
+spare_restore $first_placement
+spare_units $unit_centres
 source [file join [file dirname [info script]] .. scan_swap.tcl]
 spare_hold
 
