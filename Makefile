@@ -130,30 +130,35 @@ include flow/handoff.mk
 # SIGN-OFF
 # Both levels of both revisions from the checkout to GDS, the sign-off command on each
 # configuration, the own checks on the routed layouts and the hand-off views. Every step
-# runs even where one before it fails, and the target fails if any did. The four
-# sign-off runs go side by side once every layout is built; together they fit in
-# memory at these core counts. SIGNOFF_ARGS=--release applies the release bars.
+# runs even where one before it fails, and the target fails if any did. The two lane
+# runs go side by side once every layout is built, and then the two cluster runs, which
+# read the lanes' reports. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-SIGNOFF_RUNS = cluster:cluster-full:5 cluster_eco:cluster-eco:5 lane:lane-final:3 lane_eco:lane-eco:3
+SIGNOFF_LANE_RUNS = lane:lane-final:6 lane_eco:lane-eco:6
+SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:6 cluster_eco:cluster-eco:6
 SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
   picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
 
-.PHONY: signoff signoff-runs
-
-signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco gds-cluster views-cluster gds-cluster-eco views-cluster-eco
-	@mkdir -p build/signoff; pids=; \
-	for run in $(SIGNOFF_RUNS); do \
-	  name=$${run%%:*}; rest=$${run#*:}; out=$${rest%%:*}; cores=$${rest#*:}; \
+# $(call signoff_batch,RUNS): NAME:OUT:CORES entries run side by side; fails if any fails.
+signoff_batch = mkdir -p build/signoff; pids=; \
+	for run in $(1); do \
+	  name=$${run%%:*}; rest=$${run\#*:}; out=$${rest%%:*}; cores=$${rest\#*:}; \
 	  signoff run signoff/$$name.toml --out build/signoff/$$out -j $$cores $(SIGNOFF_ARGS) > build/signoff/$$out.log 2>&1 & \
 	  pids="$$pids $$!:$$out"; \
 	done; status=0; \
 	for entry in $$pids; do \
 	  wait $${entry%%:*} || status=1; \
-	  echo "$${entry#*:}: $$(grep '^SIGNOFF' build/signoff/$${entry#*:}.log || echo 'no verdict')"; \
-	done; exit $$status
+	  echo "$${entry\#*:}: $$(grep '^SIGNOFF' build/signoff/$${entry\#*:}.log || echo 'no verdict')"; \
+	done; test $$status -eq 0
+
+.PHONY: signoff signoff-runs
+
+signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco gds-cluster views-cluster gds-cluster-eco views-cluster-eco
+	@status=0; { $(call signoff_batch,$(SIGNOFF_LANE_RUNS)); } || status=1; \
+	{ $(call signoff_batch,$(SIGNOFF_CLUSTER_RUNS)); } || status=1; exit $$status
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

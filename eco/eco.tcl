@@ -38,6 +38,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PORT NETS
+# Placement keeps every port net as its port buffer left it, so later repairs cannot
+# strip the buffer. Under the ECO's 120 ps the port buffers' own nets need repair
+# too, so that hold on them is lifted here.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+
 # REPAIR
 # Slew is repaired to 90% of the 120 ps limit, and hold and setup only where they
 # fail. The repair itself lives in the layout tool's hook, with this fallback of plain

@@ -11,6 +11,10 @@ what = "unread_input"
 names = ["s_axis_tkeep[0]"]
 reason = "s_axis_tkeep is contiguous from bit 0 with at least one byte, so bit 0 is always 1 and the byte count comes from bits 7 to 1"
 
+# SPARE CELLS
+# The u_spare_* cells need no [[allow]] entry: their gate outputs are open, so the
+# structure check finds no constant output, and an entry that matches no finding fails.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,6 +26,10 @@ sdc = ["constraints/lma_lane_shift_eco.sdc"]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.v"]
 
+# SPARE CELLS
+# The u_spare_* cells need no [[allow]] entry: their gate outputs are open, so the
+# structure check finds no constant output, and an entry that matches no finding fails.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
