@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan added the cases
-S1 to S5, and the change of the lane's window into the context store added W1 to W4. Each finding below names the test or run that covers it. Bench runs
+S1 to S5, the change of the lane's window into the context store added W1 to
+W4, and the spare cells of stepping 1.1 added E1 to E5. Each finding below
+names the test or run that covers it. Bench runs
 are the plusargs of the cluster bench (``tb/lma_cluster_tb.sv``) or the lane
 bench (``tb/lma_lane_tb.sv``), model tests are in ``tests/test_model.py``, and
 runs are in ``runs/``.
@@ -132,3 +134,28 @@ runs are in ``runs/``.
      - serious
      - Every tap advance takes a scoreboard slot, and the stall freezes window, hash and steer together, so a retiring hit's bytes are still in the window.
      - lane bench ``+test=lane_window_banks`` (every candidate and probe result in order), ``+test=lane_window_tail+lane_window_lead+lane_window_drain`` (hit at the scoreboard's head with credits held); bench ``+test=window_tail+window_lead+window_barrier`` (report stream held until the lanes stop)
+   * - E1
+     - A spare DFF with its clock tied is an unclocked register. The placement stage's constraint gate and sign-off's constrained check stop on it, a plain DFF breaks full scan, and a scan-swapped one puts an unclocked flop into a chain.
+     - serious
+     - The spare flop is a scan flop on ``clk`` from before the tree (free-running), D tied low, swapped and stitched with the rest. Chains stay within 5% of their average.
+     - placement gate with no constraint gap at both levels; ``make check-floorplan-lane`` and ``check-floorplan-cluster`` (chains of 1,437 to 1,438 and 1,804 to 1,805 flops, 0.0% over average); scan shift through every chain of both routed levels (``make scan-lane-final``, ``scan-cluster``); sign-off structure, constrained and slack in runs 26 to 28; spare-reach check (every spare flop in a chain and on the free-running clock)
+   * - E2
+     - A fix that needs a register fails. A spare flop hung on the nearest leaf net is a new sink that the frozen tree refuses, near the verify compare most leaves are gated, and a plain DFF loses full scan.
+     - serious
+     - Spare flops are tree sinks and chain members from the start, so a fix rewires only D and Q. A register behind a clock gate in the RTL gets a hold multiplexer on D from spare gates.
+     - not yet run: no metal-only change exists, and no trial on a copy was made. The spare-reach check shows every spare flop on the free-running clock and in a chain
+   * - E3
+     - Weak spares cannot drive the reach. A NOR2xp33 on 25 um of route rises in about 168 ps at SS, over the ECO revision's 120 ps, and a metal-only change cannot resize or buffer it.
+     - serious
+     - x1 drives for every spare gate.
+     - the specification's spare table (Spare cells), generated from the Liberty; the slew check of the first metal-only change's sign-off is not yet run
+   * - E4
+     - A netlist difference does not isolate a fix, because synthesis renumbers every combinational cell and the routed netlist carries repair buffers, hold cells and scan flops.
+     - serious
+     - Equivalence between the release netlist and the patched synthesis names the registers whose next state changed, the edit is written in those cones with the nearest spares, and the same check proves it.
+     - not yet run: no metal-only change exists. The method is in the specification (Spare cells)
+   * - E5
+     - Modules for dense units cannot be placed beside them before global placement, since the floorplan gives the units no region.
+     - minor
+     - Grid modules are fixed before global placement, and per-unit modules are placed at each unit's centre after the first global placement and fixed before timing-driven placement.
+     - spare-reach check on the placed lane in CI and on both routed levels in ``make signoff`` (every logic cell within 25 um, each unit with its own module); ``make spare-reach-bad`` fails on a copy with a module removed and on one with a spare input left open

@@ -389,18 +389,18 @@ equal as the flop count allows. Each lane's tails take the free flops nearest
 its scan pins and grow in turn, each by the free flop nearest its end. The
 first flop of every tail is then next to the lane's pin.
 
-On the netlists of run 20 the lane chains hold 1,429 or 1,430 flops and the
-cluster 13,041 flops of its own.
+On the netlists of release 1.1, spare flops included, the lane chains hold
+1,437 or 1,438 flops and the cluster 13,098 flops of its own.
 
 =====================  ====================  ====================
 chain                  before the tails      with the tails
 =====================  ====================  ====================
-lane chain at a port   1,429 to 1,430        1,795 to 1,796
-cluster's own chain    3,260 to 3,261        1,795 to 1,796
-longest over average   81.6%                 0.0%
+lane chain at a port   1,437 to 1,438        1,804 to 1,805
+cluster's own chain    3,274 to 3,275        1,804 to 1,805
+longest over average   81.4%                 0.0%
 =====================  ====================  ====================
 
-A shift therefore takes 1,796 cycles against 3,261, 45% fewer. On the routed
+A shift therefore takes 1,805 cycles against 3,275, 45% fewer. On the routed
 cluster the first tail flop is 1.6 to 43 um from its lane pin. The links from
 the lane pins to these flops are timed in both modes, because the kit's scan
 flop checks its scan input whatever ``scan_en`` holds. They met setup with at
@@ -432,3 +432,94 @@ views, so a lane ECO that moved a port's timing would show at the spine.
 
 Each ECO constraint file reads its mode's base file and then the two changes,
 so the revisions cannot drift apart in anything else.
+
+Spare cells
+-----------
+
+From stepping 1.1 on, the base revision carries spare cells, so that a late
+functional fix can be made in the wiring alone, with every cell and fill cell
+left where it is. A spare module is one group of cells placed together in two
+abutting rows, about 2.9 um wide:
+
+=====  ===============  ===========================================
+count  cell (LVT)       inputs
+=====  ===============  ===========================================
+2      ``INVx2``        low
+2      ``NAND2x1``      high
+2      ``NOR2x1``       low
+1      ``AOI22x1``      low
+1      ``OAI22x1``      high
+1      ``XOR2x1``       low
+1      ``BUFx4f``       low
+1      ``SDFHx1``       D low, ``SE`` on ``scan_en``, scan chain, ``clk``
+1      ``TIELOx1``      drives the low inputs
+1      ``TIEHIx1``      drives the high inputs
+=====  ===============  ===========================================
+
+Gate outputs are left open. The cells are netlist instances named
+``u_spare_<module>_<cell>`` with tie nets ``u_spare_<module>_lo`` and
+``_hi``, not RTL, and the equivalence check sees them as unread logic. The
+x1 drives are chosen because a metal-only change cannot resize or buffer a
+spare. The table below gives each cell's transition at SS at the end of a
+25 um and a 50 um route. Within the 25 um reach every spare stays under
+78 ps. At 50 um four of them (NAND2x1, AOI22x1, OAI22x1 and the flop) reach
+123 to 125 ps against the ECO revision's 120 ps, so a fix that routes one of
+those farther than about 45 um takes the module's BUFx4f as a repeater.
+
+.. include:: spare_table.rst
+
+The spare flop is built on ``clk`` before the clock tree, behind no clock gate,
+with D tied low, and is swapped and stitched like every other flop. It is
+therefore a tree sink and a chain member from the start, and a fix that needs
+a register rewires only its D and its output. Where the RTL's register sits
+behind a clock gate, the fix builds the enable as a hold multiplexer on D from
+a spare AOI22, OAI22 and an inverter.
+
+Every logic cell must have a module within 25 um, Manhattan, centre to centre.
+Grid modules are placed by query before global placement and fixed. Their
+centres lie on a checkerboard of pitch 22 um, whose diamonds of radius 22 um
+tile the plane, so that each module may move about a micron to a free slot
+and the check still holds with the sampling error of about 1.1 um. Of 16
+lattice offsets the one that needs the fewest modules is taken, and lattice
+points whose reach touches no row are dropped. The flow then samples every
+fourth row about every micron, and any sample farther than 23.5 um from a
+module would get a module of its own (none did at either level). A diamond
+covers 968 um2, so the lane's 12,102 um2 of rows would need 12.5 modules if
+they tiled it exactly, and the spine's 28,700 um2 of free rows about 30. The
+rows are narrow bands, the lane's under and beside the bank row and the
+spine's around the lanes and the table, so the lattice needs 22 modules in
+the lane and 53 in the spine.
+
+One more module stands at each dense unit that a fix is likely to touch. The
+floorplan gives these units no region, so the modules are placed after the
+first global placement, where the scan stitch already stops, and fixed before
+timing-driven placement. Timing-driven placement moved some units by 20 to
+30 um, so the places come from a trial timing-driven placement that is undone
+before the modules are fixed. A unit's module goes to the register position
+whose reach takes in the most of the unit's registers. For a compact unit that
+is its centre. The verify compare and the configuration decoder lie in two
+groups on either side of the table, and their centroid lies over the SRAMs.
+The spare-reach check asks that each unit's module, on the routed layout,
+reach at least 80% as many of the unit's registers as the best place would.
+
+=======  =====================================================  ====  =====  =======  ==========
+level    units with a module of their own                       grid  unit   modules  cells
+=======  =====================================================  ====  =====  =======  ==========
+lane     steer, scoreboard, the eight bank queues               22    10     32       416
+cluster  candidate arbiter, verify compare, report output,      53    4      57       741
+         configuration decoder
+=======  =====================================================  ====  =====  =======  ==========
+
+The spares take 1.5% of the lane's cells and 1.6% of the spine's, about
+48 um2 and 86 um2 of area, inside the frozen outlines. Our spare-reach check
+(``checks/spare_reach.py``) judges the placed lane in CI and both routed
+levels in ``make signoff``.
+
+A metal-only change is a script on the routed database of the release it
+fixes. The RTL change is a patch that make applies to a copy, and the copy is
+synthesized as the reference. Synthesis renumbers every combinational cell, so
+equivalence between the release netlist and the patched synthesis names the
+registers whose next state changed, the edit is written by hand in those
+cones with the nearest spares, and the same check proves the result. Only the
+changed nets are rerouted, and its sign-off configuration keeps the base
+layers, ports, pins, outline and clock tree frozen.

@@ -302,6 +302,54 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - ``022-release.rst``
 
+   * - 25
+     - be4d51b
+     - cluster
+     - extraction correlation: flow's SPEF against sign-off's, net by net
+     - +14.3 / +39.3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``023-extraction-correlation.rst``
+
+   * - 26
+     - c7ebc96
+     - lane
+     - spare cells, routed, sign-off PASS (lane), recorded
+     - +40.2
+     - 0
+     - +8.6
+     - --
+     - 0
+     - 4,608
+     - ``024-spare-cells.rst``
+
+   * - 27
+     - 40ff43f
+     - lane ECO
+     - ECO on the lane with spares: no change; sign-off fails frozen only (tool row)
+     - +40.2
+     - 0
+     - +3.6
+     - --
+     - 0
+     - 4,608
+     - ``024-spare-cells.rst``
+
+   * - 28
+     - c7ebc96
+     - cluster, both revisions
+     - spare cells, routed; base 26 checks pass, power/IR/levels not run; ECO slew fails at 22 port pins
+     - +25.6
+     - 0
+     - +13.7
+     - --
+     - 0
+     - 8,018
+     - ``024-spare-cells.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so

@@ -32,28 +32,28 @@ cluster_eco,synth_cells,25628
 cluster_eco,timed_endpoints,69328
 cluster_eco,wire_length_um,619995
 lane,bench_cycles,5176
-lane,cell_area_um2,4523.56
+lane,cell_area_um2,4607.51
 lane,core_area_um2,12101.6
 lane,die_area_um2,19868.9
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.00861
+lane,hold_slack_ns,0.008558
 lane,period_ns,0.909
-lane,power_mw,30.7775
-lane,setup_slack_ns,0.052496
+lane,power_mw,30.9455
+lane,setup_slack_ns,0.040213
 lane,synth_cells,22032
-lane,timed_endpoints,30536
-lane,wire_length_um,228690
+lane,timed_endpoints,30632
+lane,wire_length_um,239893
 lane_eco,bench_cycles,5176
-lane_eco,cell_area_um2,4524.38
+lane_eco,cell_area_um2,4607.51
 lane_eco,core_area_um2,12101.6
 lane_eco,die_area_um2,19868.9
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,1
-lane_eco,hold_slack_ns,0.00361
+lane_eco,hold_slack_ns,0.003558
 lane_eco,period_ns,0.909
-lane_eco,power_mw,30.7777
-lane_eco,setup_slack_ns,0.052496
+lane_eco,power_mw,30.9455
+lane_eco,setup_slack_ns,0.040213
 lane_eco,synth_cells,22032
-lane_eco,timed_endpoints,30536
-lane_eco,wire_length_um,228700
+lane_eco,timed_endpoints,30632
+lane_eco,wire_length_um,239893
