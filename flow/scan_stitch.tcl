@@ -101,6 +101,19 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
   }
 }
 
+# A cell between a block's chain end and its port would leave that chain out of the
+# balance, so every connected scan_out pin of a block has to reach a port straight.
+set block_ends 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { incr block_ends }
+  }
+}
+if {$block_ends != [llength $tails]} {
+  error "scan: $block_ends block chain ends, only [llength $tails] of them straight at a scan_out port"
+}
+
 if {[llength $tails]} {
   if {![info exists ::env(LANE_SCAN_CHAINS)]} { error "scan: [llength $tails] block chains end at ports, but LANE_SCAN_CHAINS is not set" }
   set block_lengths [dict create]

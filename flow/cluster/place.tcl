@@ -90,7 +90,20 @@ global_placement -density 0.45
 # to its first placement before the modules are fixed.
 source [file join [file dirname [info script]] .. spares.tcl]
 set first_placement [spare_positions]
+# The trial's repair would buffer the lanes' chain ends on their way to the scan_out
+# ports, and the stitch below hangs own flops only behind a lane pin that drives its port
+# straight, so those nets are held through the trial.
+set chain_end_nets {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {![string match scan_out* [$term getName]] || $net eq "NULL" || [$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} { lappend chain_end_nets $net; break }
+  }
+}
+foreach net $chain_end_nets { $net setDoNotTouch 1 }
 global_placement -skip_initial_place -timing_driven -density 0.45
+foreach net $chain_end_nets { $net setDoNotTouch 0 }
 set unit_centres [spare_unit_centres {arbiter u_arbiter. verify u_verify. report u_report. config u_config.} 23.5]
 spare_restore $first_placement
 spare_units $unit_centres
