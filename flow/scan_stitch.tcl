@@ -76,7 +76,12 @@ if {$chains == 0 || $chains != [llength $chain_outputs]} {
 
 # ORDER
 # The flops are cut into equal strips from west to east, one a chain, and each strip
-# is walked from south to north in 8 um bands, turning at each band.
+# is walked from south to north in 8 um bands, turning at each band. A level whose own
+# chains enter on one edge and leave on the opposite one sets scan_strips to rows before
+# sourcing this: the strips are then cut from south to north, and each is walked in 8 um
+# columns from its scan_in port's edge to its scan_out port's, so that it ends by its
+# port rather than a die's width away.
+if {![info exists scan_strips]} { set scan_strips columns }
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -218,16 +223,45 @@ if {[llength $tails]} {
   }
 }
 
+proc port_centre {block name} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set strip_of [lsearch -all [lrepeat $chains 0] 0]
+if {$scan_strips eq "rows"} {
+  set flops [lsort -integer -index 1 $flops]
+  set strip_of [lmap item [lsort -integer -index 1 [lmap output $chain_outputs index $strip_of {
+    list $index [lindex [port_centre $block $output] 1]
+  }]] {lindex $item 0}]
+  set strip_of [lmap chain [lsearch -all [lrepeat $chains 0] 0] {lsearch $strip_of $chain}]
+} elseif {$scan_strips ne "columns"} {
+  error "scan: scan_strips is $scan_strips, not columns or rows"
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set walk [lsort -command {apply {{a b} {
-    upvar 1 band band
-    set row_a [expr {[lindex $a 1] / $band}]
-    set row_b [expr {[lindex $b 1] / $band}]
-    if {$row_a != $row_b} { return [expr {$row_a - $row_b}] }
-    set turn [expr {$row_a % 2 ? -1 : 1}]
-    return [expr {$turn * ([lindex $a 0] - [lindex $b 0])}]
-  }}} $strip]
+  set rank [lindex $strip_of $chain]
+  set strip [lrange $flops [expr {$rank * $count / $chains}] [expr {($rank + 1) * $count / $chains - 1}]]
+  if {$scan_strips eq "rows"} {
+    set east [expr {[lindex [port_centre $block [lindex $chain_outputs $chain]] 0] >= \
+                    [lindex [port_centre $block [lindex $chain_inputs $chain]] 0] ? 1 : -1}]
+    set walk [lsort -command {apply {{a b} {
+      upvar 1 band band east east
+      set column_a [expr {$east * [lindex $a 0] / $band}]
+      set column_b [expr {$east * [lindex $b 0] / $band}]
+      if {$column_a != $column_b} { return [expr {$column_a - $column_b}] }
+      set turn [expr {$column_a % 2 ? -1 : 1}]
+      return [expr {$turn * ([lindex $a 1] - [lindex $b 1])}]
+    }}} $strip]
+  } else {
+    set walk [lsort -command {apply {{a b} {
+      upvar 1 band band
+      set row_a [expr {[lindex $a 1] / $band}]
+      set row_b [expr {[lindex $b 1] / $band}]
+      if {$row_a != $row_b} { return [expr {$row_a - $row_b}] }
+      set turn [expr {$row_a % 2 ? -1 : 1}]
+      return [expr {$turn * ([lindex $a 0] - [lindex $b 0])}]
+    }}} $strip]
+  }
 
   # STITCH
   set previous [[$block findBTerm [lindex $chain_inputs $chain]] getNet]

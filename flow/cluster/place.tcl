@@ -110,6 +110,8 @@ spare_units $unit_centres
 source [file join [file dirname [info script]] .. scan_swap.tcl]
 spare_hold
 
+# The own chains enter on the west edge and leave on the east one, across the spine.
+set scan_strips rows
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 write_db $out_dir/3_1_place_gp.odb
 write_def $out_dir/3_1_place_gp.def
