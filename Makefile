@@ -138,7 +138,7 @@ SIGNOFF_LANE_RUNS = lane:lane-final:6 lane_eco:lane-eco:6
 SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:6 cluster_eco:cluster-eco:6
 SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
-  equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad \
+  equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad scan-eco \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
   picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
 

@@ -389,6 +389,16 @@ equal as the flop count allows. Each lane's tails take the free flops nearest
 its scan pins and grow in turn, each by the free flop nearest its end. The
 first flop of every tail is then next to the lane's pin.
 
+The cluster's own chains enter on the west edge and leave on the east one, so
+their flops are cut into four strips from south to north, one a chain in the
+order of the ports, and each strip is walked in 8 um columns from west to east.
+A chain then ends within the spine's height of its port. Cut into strips from
+west to east instead, as the lane's are, the westmost chain ended 415 um from
+``scan_out[16]``, and that last link took 481 ps through eight buffers at SS
+(run 29). The stitch stops the flow when a lane's chain end does not drive its
+port straight, since a cell on the way would leave that chain out of the
+balance.
+
 On the netlists of release 1.1, spare flops included, the lane chains hold
 1,437 or 1,438 flops and the cluster 13,098 flops of its own.
 

@@ -117,7 +117,13 @@ ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_SDC_SUFFIX=_eco \
   CHECK_CLUSTER_DB=$(CLUSTER_ECO_DIR)/6_final.odb \
   CHECK_LANE_IR=build/signoff/lane-eco/report.json CHECK_CLUSTER_IR=build/signoff/cluster-eco/report.json
 
-.PHONY: flat-timing-eco targets-eco
+.PHONY: flat-timing-eco targets-eco scan-eco
+
+# Scan shift through every chain of both ECO levels, spares included, by the same
+# simulations as the base (their broken inputs are the base's).
+scan-eco: eco-cluster
+	@$(MAKE) --no-print-directory scan-lane-final scan-cluster \
+	  LANE_DIR=$(LANE_ECO_DIR) CLUSTER_DIR=$(CLUSTER_ECO_DIR) SIM_CHECK_DIR=build/sim_checks_eco
 
 flat-timing-eco: eco-cluster views-lane-eco
 	@$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS)
