@@ -14,6 +14,7 @@ proc routed_timing {stage} {
   read_spef $::out_dir/$stage.spef
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
   report_checks -path_delay max -scene slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::out_dir/${stage}_setup.rpt
   report_checks -path_delay min -scene fast -format full_clock_expanded -digits 1 > $::out_dir/${stage}_hold.rpt
   report_check_types -max_slew -violators -digits 1 > $::out_dir/${stage}_slew.rpt
@@ -49,7 +50,9 @@ foreach term [$block getBTerms] {
 
 # REPAIR
 # Slew is repaired to 90% of the 120 ps limit, and hold and setup only where they
-# fail. The repair itself lives in the layout tool's hook, with this fallback of plain
+# fail. scan_en is a live input here, as in the flow, so that its tree's slew is seen:
+# sign-off judges it in both modes. The repair itself lives in the layout tool's hook,
+# with this fallback of plain
 # incremental steps.
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
   source $::env(ECO_REPAIR_HOOK)

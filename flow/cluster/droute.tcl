@@ -37,7 +37,11 @@ for {set call 2} {$call <= 4 && $markers > 0} {incr call} {
 # The tree stage repairs slew on placement estimates, and a few long nets that routing
 # bent round came out up to 10 ps over the limit (run 14). They are repaired on the
 # extracted wires by the router's hook, and the route is checked once more after it.
+# scan_en is timed as a live input here too, as in the stages before: held at 0, its
+# tree has no slew, and the repair once took a buffer on it down to HB1xp67 under 46 um
+# of wire (337 ps at SS in sign-off).
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+  unset_case_analysis [get_ports scan_en]
   source $::env(ROUTED_REPAIR_HOOK)
   detailed_route -output_drc $out_dir/5_2_route_drc_repair.rpt -verbose 1
   set markers [marker_count $out_dir/5_2_route_drc_repair.rpt]
