@@ -37,12 +37,34 @@ for {set call 2} {$call <= 4 && $markers > 0} {incr call} {
 # The tree stage repairs slew on placement estimates, and a few long nets that routing
 # bent round came out up to 10 ps over the limit (run 14). They are repaired on the
 # extracted wires by the router's hook, and the route is checked once more after it.
-# scan_en is timed as a live input here too, as in the stages before: held at 0, its
-# tree has no slew, and the repair once took a buffer on it down to HB1xp67 under 46 um
-# of wire (337 ps at SS in sign-off).
+#
+# The repair works in functional mode, with scan_en held at 0: timed as a live input,
+# both of its rounds brought setup misses and were undone, which left five pins over the
+# slew limit. Held, the scan_en tree has no slew in the repair's view, and the repair once
+# took a BUFx5 on it down to HB1xp67 under 46 um of wire (337 ps at SS in sign-off), so
+# the tree's buffers and inverters are held through the repair as the tree stage sized
+# them.
+proc scan_enable_tree {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    lappend cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set cells [concat $cells [scan_enable_tree [$output getNet]]]
+      }
+    }
+  }
+  return $cells
+}
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
-  unset_case_analysis [get_ports scan_en]
+  set held [scan_enable_tree [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  foreach inst $held { $inst setDoNotTouch 1 }
+  puts "routed repair: [llength $held] scan_en tree cells held"
   source $::env(ROUTED_REPAIR_HOOK)
+  foreach inst $held { $inst setDoNotTouch 0 }
   detailed_route -output_drc $out_dir/5_2_route_drc_repair.rpt -verbose 1
   set markers [marker_count $out_dir/5_2_route_drc_repair.rpt]
   puts "detailed route: $markers markers after the routed repair"
