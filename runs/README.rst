@@ -350,6 +350,54 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 8,018
      - ``024-spare-cells.rst``
 
+   * - 29
+     - a70a835
+     - cluster, base
+     - routed; chains balanced again; flat setup fails at scan_out[16] (flow's RC)
+     - -19.1 (flat)
+     - -19.1
+     - +8.6
+     - --
+     - --
+     - --
+     - ``025-cluster-spares-closure.rst``
+
+   * - 30
+     - 1dbe8ac
+     - cluster, both revisions
+     - own chains west to east; sign-off slew fails at 3 scan_en pins (337 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``025-cluster-spares-closure.rst``
+
+   * - 31
+     - 017b1c7
+     - cluster, both revisions
+     - scan_en live in the routed repair; base slew fails at 1 pin (164.9 ps); ECO passes what ran
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``025-cluster-spares-closure.rst``
+
+   * - 32
+     - 862ba3b
+     - cluster, both revisions
+     - scan_en tree held; cluster SIGNOFF PASS (29), cluster_eco 29 pass, levels reads lane_eco's report
+     - +45.0
+     - 0
+     - +11.3
+     - --
+     - 0
+     - 7,973
+     - ``025-cluster-spares-closure.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so

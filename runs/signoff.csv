@@ -3,34 +3,34 @@ cluster,bench_cycles,11168
 cluster,bench_report_latency_max_cycles,39
 cluster,bench_sustained_bytes_per_cycle,7.53
 cluster,bench_zeros_bytes_per_cycle,1.12
-cluster,cell_area_um2,7907.23
+cluster,cell_area_um2,7973.26
 cluster,core_area_um2,41566.8
 cluster,die_area_um2,125460
 cluster,excepted_endpoints,0
 cluster,exceptions,1
-cluster,hold_slack_ns,0.01204
+cluster,hold_slack_ns,0.011344
 cluster,period_ns,0.909
-cluster,power_mw,162.261
-cluster,setup_slack_ns,0.039342
+cluster,power_mw,162.995
+cluster,setup_slack_ns,0.045034
 cluster,synth_cells,25628
-cluster,timed_endpoints,69328
-cluster,wire_length_um,619933
+cluster,timed_endpoints,69499
+cluster,wire_length_um,643339
 cluster_eco,bench_cycles,11168
 cluster_eco,bench_report_latency_max_cycles,39
 cluster_eco,bench_sustained_bytes_per_cycle,7.53
 cluster_eco,bench_zeros_bytes_per_cycle,1.12
-cluster_eco,cell_area_um2,7911.17
+cluster_eco,cell_area_um2,7981.95
 cluster_eco,core_area_um2,41566.8
 cluster_eco,die_area_um2,125460
 cluster_eco,excepted_endpoints,0
 cluster_eco,exceptions,1
-cluster_eco,hold_slack_ns,0.00704
+cluster_eco,hold_slack_ns,0.00634
 cluster_eco,period_ns,0.909
-cluster_eco,power_mw,162.267
-cluster_eco,setup_slack_ns,0.039153
+cluster_eco,power_mw,163
+cluster_eco,setup_slack_ns,0.044198
 cluster_eco,synth_cells,25628
-cluster_eco,timed_endpoints,69328
-cluster_eco,wire_length_um,619995
+cluster_eco,timed_endpoints,69499
+cluster_eco,wire_length_um,643543
 lane,bench_cycles,5176
 lane,cell_area_um2,4607.51
 lane,core_area_um2,12101.6
