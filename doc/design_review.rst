@@ -138,7 +138,7 @@ runs are in ``runs/``.
      - A spare DFF with its clock tied is an unclocked register. The placement stage's constraint gate and sign-off's constrained check stop on it, a plain DFF breaks full scan, and a scan-swapped one puts an unclocked flop into a chain.
      - serious
      - The spare flop is a scan flop on ``clk`` from before the tree (free-running), D tied low, swapped and stitched with the rest. Chains stay within 5% of their average.
-     - placement gate with no constraint gap at both levels; ``make check-floorplan-lane`` and ``check-floorplan-cluster`` (chains of 1,437 to 1,438 and 1,804 to 1,805 flops, 0.0% over average); scan shift through every chain of both routed levels (``make scan-lane-final``, ``scan-cluster``); sign-off structure, constrained and slack in runs 26 to 28; spare-reach check (every spare flop in a chain and on the free-running clock)
+     - placement gate with no constraint gap at both levels; ``make check-floorplan-lane`` and ``check-floorplan-cluster`` (chains of 1,437 to 1,438 and 1,804 to 1,805 flops, 0.0% over average); scan shift through every chain of both routed levels of both revisions (``make scan-lane-final``, ``scan-cluster``, ``scan-eco``); the stitch stops the flow when a lane's chain end does not reach its port straight (seen on the unheld trial placement, run 29); sign-off structure, constrained and slack in runs 26 and 32; spare-reach check (every spare flop in a chain and on the free-running clock)
    * - E2
      - A fix that needs a register fails. A spare flop hung on the nearest leaf net is a new sink that the frozen tree refuses, near the verify compare most leaves are gated, and a plain DFF loses full scan.
      - serious
@@ -157,5 +157,5 @@ runs are in ``runs/``.
    * - E5
      - Modules for dense units cannot be placed beside them before global placement, since the floorplan gives the units no region.
      - minor
-     - Grid modules are fixed before global placement, and per-unit modules are placed at each unit's centre after the first global placement and fixed before timing-driven placement.
+     - Grid modules are fixed before global placement, and per-unit modules are placed where their reach takes in most of the unit's registers, from a trial timing-driven placement that is undone, and fixed before timing-driven placement. The lanes' chain-end nets are held through the trial, whose repair would buffer them.
      - spare-reach check on the placed lane in CI and on both routed levels in ``make signoff`` (every logic cell within 25 um, each unit with its own module); ``make spare-reach-bad`` fails on a copy with a module removed and on one with a spare input left open

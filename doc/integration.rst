@@ -80,14 +80,15 @@ every lane's clock pin, and the lanes' own trees continue from there. The block
 has no clock gates that the chip must control; its own gates are held open in
 test by ``scan_en``. Insertion delay, from the ``clk`` pin to the registers,
 measured flat over every flop and SRAM of the block with the lanes linked in
-(``make flat-timing-eco``, run 23; the base revision has the same tree):
+(``make flat-timing`` and ``make flat-timing-eco``, release 1.1 at
+``862ba3b``; both revisions have the same tree):
 
 ======  ==============  ==============  ==========  ===============
 corner  earliest, ps    latest, ps      skew, ps    SRAM taps, ps
 ======  ==============  ==============  ==========  ===============
-SS      346.5           396.5           50.0        -19.2 or later
-TT      264.4           301.0           36.6        -9.6 or later
-FF      214.2           248.0           33.8        -4.3 or later
+SS      340.1           399.5           59.3        -28.4 or later
+TT      260.5           301.2           40.7        -16.2 or later
+FF      210.1           246.9           36.7        -9.3 or later
 ======  ==============  ==============  ==========  ===============
 
 The Liberty models carry this latency in their arcs, so the chip's tree need
@@ -109,8 +110,9 @@ The block's static IR drop was signed off with the supply fed as under 16 um
 bumps: three feed points over 14 um of a strap, every 50 um up the die, on the
 VDD straps at x = 8.28 + 43.2k um and the VSS straps at x = 26.68 + 43.2k um
 (the cluster's sign-off configuration lists every point). Under that
-feed the cluster took 1.18% of the supply and the lane inside it 0.28%, 1.46%
-in all, against a share of 1.5% for each level and 3% for the block (run 20).
+feed the cluster took 1.19% of the supply and the lane inside it 0.32%, 1.51%
+in all, against a share of 1.5% for each level and 3% for the block (runs 26
+and 32).
 A chip feed that is sparser than this needs its own drop analysis.
 
 Scan
@@ -119,10 +121,11 @@ Scan
 There are 20 chains, ``scan_in[k]`` to ``scan_out[k]``, all shifted by
 ``scan_en`` high at the scan clock on ``clk``. Chains 0 to 15 run through lane
 k/4's chain k mod 4 and then through a tail of spine flops; chains 16 to 19
-hold the remaining spine flops. Every chain is 1,795 or 1,796 flops long (run
-20), so a full shift takes 1,796 cycles. The kit's scan flop has an inverted
-output only, so each chain inverts at every flop: a pattern is inverted an even
-or odd number of times by chain length, 1,795 (odd) or 1,796 (even). The
+hold the remaining spine flops. Every chain is 1,804 or 1,805 flops long,
+spare flops included (release 1.1), so a full shift takes 1,805 cycles. The
+kit's scan flop has an inverted output only, so each chain inverts at every
+flop: a pattern is inverted an even or odd number of times by chain length,
+1,804 (even) or 1,805 (odd). The
 exact length of each chain is in ``build/cluster/scan_chains.txt`` after the
 layout.
 
@@ -198,17 +201,23 @@ Estimates
 The SRAMs have a typical-corner view only. Sign-off and our own checks time
 them at every corner with that view and a 10% derate, so every figure on a path
 into or out of an SRAM is an estimate, as are the SRAM clock-tap figures above,
-the block's power (162.3 mW at the workload, run 20) and its IR drop, in which
+the block's power (163.0 mW at the workload, run 32) and its IR drop, in which
 the SRAMs count only their Liberty energy.
 
 Revisions
 ---------
 
+Both revisions carry spare cells for a metal-only fix (specification, spare
+cells): instances named ``u_spare_*`` in 32 modules in each lane and 57 in the
+spine, gate inputs tied, gate outputs open, spare flops on the scan chains.
+They are part of the netlist and the views; a chip flow must keep them.
+
 The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
 data transition limit from 160 to 120 ps. Its layouts are the base layouts
-with repair buffers added: 14 in each lane and 44 in the spine, none of the
-base instances moved or resized, and no SRAM, lane, pin, outline or clock-tree
-change (``make eco-touch``; sign-off's frozen check agrees). Both revisions are
+with repair buffers added: none in the lanes, whose ECO layout is the base
+layout, and 113 in the spine, none of the base instances moved or resized, and no SRAM, lane, pin, outline or clock-tree
+change (``make eco-touch``; sign-off's frozen check agrees on the cluster and
+cannot judge the lane, whose ECO layout equals its start). Both revisions are
 equivalent register by register. Use the ECO revision's views with the ECO
 constraints and the base revision's with the base ones; the two cannot be
 mixed, because the base views do not meet the 120 ps limit.
@@ -218,5 +227,5 @@ figure                             base                    ECO
 =================================  ======================  ======================
 hold uncertainty                   5 ps                    10 ps
 data transition limit              160 ps                  120 ps
-added instances                    --                      lane 14, cluster 44
+added instances                    --                      lane 0, cluster 113
 =================================  ======================  ======================
