@@ -166,24 +166,28 @@ stands alone. The register differs by corner, which is why there is a file for
 each mode and corner. Read the file of the corner being timed.
 
 ``make handoff-timing`` reads each revision's hand-off in a fresh session for
-each mode at SS and FF, with nothing else but the kit's libraries (run 24):
+each mode at SS and FF, with nothing else but the kit's libraries (release
+1.1, run 33):
 
-* With the hand-off SPEF, hold comes within 1.4 ps of sign-off's at every mode
-  and corner (at FF in the cluster it reads 1.4 ps better), and setup reads up to 25 ps lower (the cluster's functional
-  setup at SS, +14.2 against +39.3 ps), because the hand-off SPEF is the layout
-  tool's extraction, which puts more load on long wires than sign-off's own.
-  The Liberty models were written from the same SPEF, so they carry the same
-  pessimism.
-* With sign-off's extraction in place of the hand-off SPEF, the same session
-  gives sign-off's hold at every mode and corner and its functional setup at
-  SS within 1 ps. The netlist and the resolved constraints are therefore those
-  that were signed off.
-* Setup at FF in functional mode reads up to 16.2 ps lower than sign-off's
-  with either SPEF, on the lane's ``scan_out`` ports, because sign-off's own
-  session at FF names a later reference register than the one the
-  timing tool chose. The cluster's shift-mode setup at SS reads 7.6 ps lower;
-  that difference was not traced. These paths have over 200 ps of slack, and
-  neither figure is judged by the check.
+* Hold comes within 1.2 ps of sign-off's at every mode and corner, with the
+  hand-off SPEF and with sign-off's own extraction.
+* With the hand-off SPEF, setup reads up to 23 ps lower than sign-off's (the
+  cluster's functional setup at SS, +22.0 against +45.0 ps), because the
+  hand-off SPEF is the layout tool's extraction, which puts more load on long
+  wires than sign-off's own. The Liberty models were written from the same
+  SPEF, so they carry the same pessimism.
+* Port budgets count from a register at the clock's mean arrival. The
+  hand-off SDC names the register that the timing tool found on the layout
+  tool's extraction; sign-off finds its own on its extraction. The hand-off
+  session therefore reads setup a few ps off sign-off on port paths: with
+  sign-off's extraction, functional setup at SS is 2.5 ps lower in the lane
+  and 5.4 ps lower in the cluster (``rst_n`` into ``u_report.m_axis_tvalid``),
+  and with the hand-off SPEF the cluster's functional setup at FF reads 6.6 ps
+  higher, with about 200 ps in hand. The project's check allows 1 ps and 2 ps
+  and lists these as misses. Setup at FF on the lane's ``scan_out`` ports
+  reads up to 15.6 ps lower, and shift-mode setup at SS up to 8.9 ps lower;
+  those paths have over 200 ps of slack.
+
 Keep-outs
 ---------
 

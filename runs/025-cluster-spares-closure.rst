@@ -1,5 +1,5 @@
 Cluster with spares: chains, scan ends and the scan_en tree
-==========================================================
+===========================================================
 
 Runs 29 to 32: the cluster of stepping 1.1 rebuilt and signed off on the lane
 of run 26, whose layout is the same byte for byte in every run here. Each run

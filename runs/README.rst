@@ -398,6 +398,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,973
      - ``025-cluster-spares-closure.rst``
 
+   * - 33
+     - 13c29da
+     - both levels, both revisions
+     - release 1.1: make signoff --release on a clean clone, 69 min; lane, cluster SIGNOFF PASS; lane_eco fails frozen (tool row), cluster_eco levels; hand-off timing 6 setup misses
+     - +45.0
+     - 0
+     - +11.3
+     - --
+     - 0
+     - 7,973
+     - ``026-release-1-1.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
