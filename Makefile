@@ -156,7 +156,7 @@ signoff_batch = mkdir -p build/signoff; pids=; \
 
 .PHONY: signoff signoff-runs
 
-signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco gds-cluster views-cluster gds-cluster-eco views-cluster-eco
+signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco start-db-lane gds-cluster views-cluster gds-cluster-eco views-cluster-eco start-db-cluster
 	@status=0; { $(call signoff_batch,$(SIGNOFF_LANE_RUNS)); } || status=1; \
 	{ $(call signoff_batch,$(SIGNOFF_CLUSTER_RUNS)); } || status=1; exit $$status
 

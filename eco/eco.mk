@@ -24,10 +24,26 @@ CLUSTER_ECO_VIEWS = $(CLUSTER_ECO_VIEWS_DIR)/lma_cluster.lef $(CLUSTER_ECO_VIEWS
 CLUSTER_ECO_GDS_LEFS = $(LANE_GDS_LEFS) $(LANE_PLATFORM)/lef/fakeram_256x128.lef $(LANE_ECO_VIEWS_DIR)/lma_lane.lef
 CLUSTER_ECO_GDS_CELLS = $(LANE_GDS_CELLS) $(LANE_ECO_DIR)/6_final.gds
 
-.PHONY: eco eco-lane eco-cluster gds-lane-eco gds-cluster-eco views-lane-eco views-cluster-eco \
+.PHONY: start-db-lane start-db-cluster eco eco-lane eco-cluster gds-lane-eco gds-cluster-eco views-lane-eco views-cluster-eco \
         signoff-lane-eco signoff-cluster-eco eco-touch eco-touch-bad picture-route-cluster-eco
 
 eco: gds-lane-eco views-lane-eco gds-cluster-eco views-cluster-eco
+
+# START DATABASES
+# The frozen check of each ECO configuration starts from the routed base database that
+# the ECO opens. Sign-off's OpenROAD cannot read the layout tool's schema, so the same
+# layout is written again from its DEF as OpenROAD's own database.
+START_DB = openroad -exit -no_init flow/start_db.tcl
+
+start-db-lane: route-lane
+	$(REDO) --log $(LANE_DIR)/start_db.log $(LANE_DIR)/start_db.stamp $(LANE_DIR)/6_final.start.odb \
+	  -- $(LANE_DIR)/6_final.def flow/start_db.tcl $(LANE_GDS_LEFS) \
+	  -- LEFS="'$(LANE_GDS_LEFS)'" DEF=$(LANE_DIR)/6_final.def START_DB=$(LANE_DIR)/6_final.start.odb $(START_DB)
+
+start-db-cluster: droute-cluster views-lane
+	$(REDO) --log $(CLUSTER_DIR)/start_db.log $(CLUSTER_DIR)/start_db.stamp $(CLUSTER_DIR)/6_final.start.odb \
+	  -- $(CLUSTER_DIR)/6_final.def flow/start_db.tcl $(CLUSTER_GDS_LEFS) \
+	  -- LEFS="'$(CLUSTER_GDS_LEFS)'" DEF=$(CLUSTER_DIR)/6_final.def START_DB=$(CLUSTER_DIR)/6_final.start.odb $(START_DB)
 
 # LANE
 eco-lane: route-lane
@@ -49,7 +65,7 @@ views-lane-eco: eco-lane
 	  -- '$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ECO_ENV) OUT_DIR=$(LANE_ECO_DIR) LEVEL=lane \
 	     DATABASE=$(LANE_ECO_DIR)/6_final.odb VIEWS_DIR=$(LANE_ECO_VIEWS_DIR) CORNER=$(corner) $(call layout,flow/abstract.tcl) &&) true'
 
-signoff-lane-eco: gds-lane-eco views-lane-eco
+signoff-lane-eco: gds-lane-eco views-lane-eco start-db-lane
 	signoff run signoff/lane_eco.toml --out build/signoff/lane-eco -j 8 $(SIGNOFF_ARGS)
 
 # CLUSTER
@@ -78,7 +94,7 @@ picture-route-cluster-eco: eco-cluster
 	  -- QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_ECO_DIR)/6_final.def IMAGE=runs/cluster_eco_route.png \
 	     LANE_LEF=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef openroad -exit -no_init flow/cluster/picture.tcl
 
-signoff-cluster-eco: gds-cluster-eco views-cluster-eco
+signoff-cluster-eco: gds-cluster-eco views-cluster-eco start-db-cluster
 	signoff run signoff/cluster_eco.toml --out build/signoff/cluster-eco -j 6 $(SIGNOFF_ARGS)
 
 # TOUCH COUNTS

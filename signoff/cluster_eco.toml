@@ -11,7 +11,7 @@ def = "build/cluster_eco/6_final.def"
 gds = "build/cluster_eco/6_final.gds"
 
 [frozen]
-start = "build/cluster/6_final.def"
+start = "build/cluster/6_final.start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "RTL, SRAM placement, outline, pins and clock tree are frozen for the ECO revision; only sizes and buffers may change"
 

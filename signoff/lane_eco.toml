@@ -10,7 +10,7 @@ def = "build/lane_eco/6_final.def"
 gds = "build/lane_eco/6_final.gds"
 
 [frozen]
-start = "build/lane/6_final.def"
+start = "build/lane/6_final.start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "RTL, SRAM placement, outline, pins and clock tree are frozen for the ECO revision; only sizes and buffers may change"
 
