@@ -83,6 +83,7 @@ endif
 
 # ECO REVISION
 include eco/eco.mk
+include eco/fix_sources.mk
 
 cells-cluster: synth-cluster
 	python3 flow/cell_report.py $(CLUSTER_NETLIST)
@@ -111,7 +112,7 @@ signoff-ci-cluster:
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
     check-floorplan-lane check-floorplan-bad spare-reach-lane spare-reach-bad equiv-lane equiv-cluster-bad sim-checks xcheck-bad scan-lane-bad contiguity-bad \
-    context-lag-bad bench-bad
+    context-lag-bad bench-bad test-model-fix bench-fix bench-fix-bad
 
 # EQUIVALENCE
 include tools/equiv.mk
