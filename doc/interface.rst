@@ -132,13 +132,16 @@ A metadata word holds the four ways of one set of one half, way w in bits
 bits       field        meaning
 =========  ===========  =====================================================
 [15]       valid        the way holds a literal
-[14:11]    L - 1        literal length L, 4 to 16
+[14:11]    L - 1        literal length L, 4 to 16. From release 1.2 a valid
+                        way with L of 1 to 3 never matches. Release 1.1 and
+                        earlier compare it as class 4 (see Matching, Verify)
 [10:0]     rule ID      reported on a match
 =========  ===========  =====================================================
 
-A valid way whose length field gives L of 1 to 3 is taken as class 4 and
-compared on its L bytes. A bytes word holds the literal's bytes 0 to 15, byte 0 in bits [7:0]. Bytes
-beyond L are not compared. The two 8-bit seeds are registers of the cluster.
+A metadata word reads back as it was written, whatever its length fields
+hold. A bytes word holds the literal's bytes 0 to 15, byte 0 in bits [7:0].
+Bytes beyond L are not compared. The two 8-bit seeds are registers of the
+cluster.
 
 The tables and the seeds are undefined at power-up and keep their contents
 through a reset, so software writes every word and both seeds before the first
@@ -241,12 +244,26 @@ A candidate is a position and window class whose probe hit at least one
 choice. It carries the 16 bytes from its position onwards, cut at the end of
 the segment, and their number n (the context length). For each choice that hit,
 choice 0 first, one lookup reads the choice's set in each half and compares all
-8 ways. Way w of half h matches when it is valid, its length class equals the
-candidate's class, L <= n, and its first L bytes equal the context's first L
-bytes. A lookup with at least one match gives one report. In the second lookup
-of a candidate that hit both choices, a half whose set address equals the one
-that the first lookup read in that half is not compared, so that one stored
-literal is never reported twice for one position.
+8 ways. Way w of half h matches when it is valid with L of 4 or more, its
+length class equals the candidate's class, L <= n, and its first L bytes equal
+the context's first L bytes. A lookup with at least one match gives one
+report. In the second lookup of a candidate that hit both choices, a half whose
+set address equals the one that the first lookup read in that half is not
+compared, so that one stored literal is never reported twice for one position.
+
+A valid way with L of 1 to 3 is a table error, which the releases treat
+differently:
+
+================  ==============================================================
+release           valid way with L of 1 to 3
+================  ==============================================================
+1.1 and earlier   taken as class 4 and compared on its L bytes, so it can report
+                  a match on 1 to 3 bytes
+1.2               never matches
+================  ==============================================================
+
+Only the compare changed in release 1.2. Every way with L of 4 to 16 matches as
+before, and the read-back of the metadata word is the same in both.
 
 Order
 ~~~~~
