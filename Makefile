@@ -85,6 +85,9 @@ endif
 include eco/eco.mk
 include eco/fix_sources.mk
 
+# FIX REVISION
+include eco/fix.mk
+
 cells-cluster: synth-cluster
 	python3 flow/cell_report.py $(CLUSTER_NETLIST)
 

@@ -1,0 +1,380 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. flow cluster corners.tcl]
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc routed_timing {stage} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out_dir/$stage.spef
+  read_spef $::out_dir/$stage.spef
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  report_checks -path_delay max -scene slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::out_dir/${stage}_setup.rpt
+  report_checks -path_delay min -scene fast -format full_clock_expanded -digits 1 > $::out_dir/${stage}_hold.rpt
+  report_check_types -max_slew -violators -digits 1 > $::out_dir/${stage}_slew.rpt
+  report_stage $stage
+}
+
+# ECO REVISION BEFORE THE FIX
+routed_timing fix_before
+
+# CELLS AS BUILT
+# Every cell, fill included, must keep its master, place and orientation.
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# THE EDIT
+# Equivalence of the ECO netlist against the patched synthesis finds the report
+# register's match and rule bits changed. Their cones meet each way's valid bit
+# (meta_held bit 16w+15) at one compare gate, the pin below; the metadata read-back
+# takes the same flop through other gates and is left alone. The gate pin now gets
+# the valid bit cleared when the length field (bits 16w+14 to 16w+11) is under 3:
+#   x = NOR2(l3, l2), y = NAND2(l1, l0), w = AOI22(x, y, valid_n, 1), valid_n' = INV(w)
+# where valid_n is the flop's QN side and l3 to l0 are the length bits at true polarity.
+set compare_pins {
+  0 0 _29435_ D
+  0 1 _29816_ D
+  0 2 _30036_ A
+  0 3 _30325_ A
+  1 0 _30393_ A
+  1 1 _30652_ A
+  1 2 _30893_ E
+  1 3 _31120_ A
+}
+
+# Nets reached from a net through buffers, each with its polarity from the start.
+proc buffer_tree {net {polarity 0}} {
+  set result [list $net $polarity]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set flip 0
+    } elseif {[regexp {^INV} $master]} {
+      set flip 1
+    } else {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend result {*}[buffer_tree [$output getNet] [expr {$polarity ^ $flip}]]
+      }
+    }
+  }
+  return $result
+}
+
+proc flop_output {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "fix: no register $name" }
+  return [[$inst findITerm QN] getNet]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net of a buffer tree at a given polarity that comes nearest to a point, as the
+# distance from the point to the nearest cell on the net, with the net. Nets that a
+# hold cell drives are passed over, since its weak output would carry the new wire.
+proc nearest_net {root polarity x y} {
+  set best ""
+  set best_distance 0
+  foreach {net net_polarity} [buffer_tree $root] {
+    if {$net_polarity != $polarity} continue
+    if {[regexp {^HB} [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      lassign [centre [$iterm getInst]] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "fix: [$root getName] has no net at polarity $polarity" }
+  return [list $best_distance $best]
+}
+
+# SPARE MODULES
+# A module is the set of u_spare_<module>_<cell> instances, placed at the centre of its
+# AOI22. A way takes its AOI22 and inverter from one module and its NOR2 and NAND2 from
+# another or the same, the pair with the least wire to add: from the first to the
+# compare gate and the valid bit, from the second to the four length bits, and between
+# the two. Each distance is to the nearest cell of the net that is tapped.
+set modules [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_spare_([a-z0-9]+)_([a-z0-9]+)$} [$inst getName] -> module cell]} continue
+  dict set modules $module $cell $inst
+}
+set module_places [dict create]
+dict for {module cells} $modules {
+  dict set module_places $module [centre [dict get $cells aoi]]
+}
+
+proc free_cell {module kinds} {
+  global modules
+  foreach kind $kinds {
+    if {[dict exists $modules $module $kind]} { return $kind }
+  }
+  return ""
+}
+
+proc best_modules {roots x y} {
+  global modules module_places
+  set places $module_places
+  set output {}
+  set input {}
+  dict for {module cells} $modules {
+    lassign [dict get $places $module] mx my
+    if {[free_cell $module aoi] ne "" && [free_cell $module {inv0 inv1}] ne ""} {
+      lassign [nearest_net [lindex $roots 0] 0 $mx $my] distance net
+      lappend output [list $module [expr {abs($mx - $x) + abs($my - $y) + $distance}] $net]
+    }
+    if {[free_cell $module {nor0 nor1}] ne "" && [free_cell $module {nand0 nand1}] ne ""} {
+      set cost 0
+      set taps {}
+      foreach {root polarity} [lrange $roots 2 end] {
+        lassign [nearest_net $root $polarity $mx $my] distance net
+        set cost [expr {$cost + $distance}]
+        lappend taps $net
+      }
+      lappend input [list $module $cost $taps]
+    }
+  }
+  set best ""
+  foreach first $output {
+    lassign $first first_module first_cost valid_tap
+    lassign [dict get $places $first_module] fx fy
+    foreach second $input {
+      lassign $second second_module second_cost taps
+      lassign [dict get $places $second_module] sx sy
+      set cost [expr {$first_cost + $second_cost + abs($fx - $sx) + abs($fy - $sy)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $first_module $second_module [list $valid_tap {*}$taps]]
+      }
+    }
+  }
+  if {$best eq ""} { error "fix: no spare cells left" }
+  return [lrange $best 1 end]
+}
+
+proc take_cell {module kinds} {
+  global modules
+  set kind [free_cell $module $kinds]
+  set inst [dict get $modules $module $kind]
+  dict unset modules $module $kind
+  return $inst
+}
+
+# Spare cells and their tie nets are held against repair since the base revision; the
+# hold is lifted for the edit and put back after it.
+proc connect {inst pin net} {
+  global touched held
+  foreach object [list $inst $net [[$inst findITerm $pin] getNet]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched $net
+}
+
+set touched {}
+set added_loads {}
+set held {}
+set changes {}
+foreach {half way gate pin} $compare_pins {
+  set base [expr {16 * $way}]
+  set valid_flop "u_verify.gen_half\[$half\].meta_held\[[expr {$base + 15}]\]\$_DFF_P_"
+  set load [$block findInst $gate]
+  if {$load eq "NULL"} { error "fix: no compare gate $gate" }
+  set load_term [$load findITerm $pin]
+  set valid_net [$load_term getNet]
+  if {[lsearch -exact [buffer_tree [flop_output $valid_flop]] $valid_net] < 0} {
+    error "fix: $gate/$pin is not on the buffer tree of $valid_flop"
+  }
+  lassign [centre $load] x y
+
+  set roots [list [flop_output $valid_flop] 0]
+  foreach bit {14 13 12 11} {
+    lappend roots [flop_output "u_verify.gen_half\[$half\].meta_held\[[expr {$base + $bit}]\]\$_DFF_P_"] 1
+  }
+  lassign [best_modules $roots $x $y] output_module input_module taps
+  lassign $taps valid_tap l3 l2 l1 l0
+  set aoi [take_cell $output_module aoi]
+  set inv [take_cell $output_module {inv0 inv1}]
+  set nor [take_cell $input_module {nor0 nor1}]
+  set nand [take_cell $input_module {nand0 nand1}]
+  set high [[[dict get $modules $output_module tiehi] findITerm H] getNet]
+  set module $output_module/$input_module
+
+  set prefix fix_h${half}_w${way}
+  set x_net [odb::dbNet_create $block ${prefix}_upper_clear]
+  set y_net [odb::dbNet_create $block ${prefix}_lower_not_three]
+  set w_net [odb::dbNet_create $block ${prefix}_valid]
+  set out_net [odb::dbNet_create $block ${prefix}_valid_n]
+  foreach net [list $x_net $y_net $w_net $out_net] { $net setSigType SIGNAL }
+
+  lappend added_loads [$nor getName]/A [$nor getName]/B [$nand getName]/A [$nand getName]/B [$aoi getName]/B1
+  connect $nor A $l3
+  connect $nor B $l2
+  connect $nor Y $x_net
+  connect $nand A $l1
+  connect $nand B $l0
+  connect $nand Y $y_net
+  connect $aoi A1 $x_net
+  connect $aoi A2 $y_net
+  connect $aoi B1 $valid_tap
+  connect $aoi B2 $high
+  connect $aoi Y $w_net
+  connect $inv A $w_net
+  connect $inv Y $out_net
+  $load_term disconnect
+  $load_term connect $out_net
+
+  lappend touched $valid_net
+  lappend changes [list $half $way $module $gate/$pin [$valid_net getName] [$out_net getName] \
+    [lmap net [list $valid_tap $l3 $l2 $l1 $l0] { $net getName }] \
+    [lmap inst [list $nor $nand $aoi $inv] { $inst getName }]]
+  puts "fix: half $half way $way: module $module, $gate/$pin from [$valid_net getName] to [$out_net getName]"
+}
+
+foreach object [lsort -unique $held] { $object setDoNotTouch 1 }
+
+# ROUTE
+# Only the changed nets lose their wires; the router then routes them and may move
+# neighbouring wires, which stays a metal-only change.
+if {[info exists ::env(ROUTE_RULES_HOOK)] && $::env(ROUTE_RULES_HOOK) ne ""} {
+  source $::env(ROUTE_RULES_HOOK)
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set touched [lsort -unique $touched]
+global_route -start_incremental
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# TRANSITION
+# A changed net whose transition on the global route's estimate passes 90% of the
+# ECO revision's 120 ps gets a spare BUFx4f from the module nearest its driver. The
+# buffer takes every load that the edit added (on a new net, every load), so the old
+# driver sees only the buffer's input.
+proc slow_nets {nets} {
+  estimate_parasitics -global_routing
+  set_max_transition 108 [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set slow {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+108\.0\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set term [[ord::get_db_block] findITerm $pin]
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    if {$net ne "NULL" && [lsearch -exact $nets $net] >= 0} { lappend slow $net }
+  }
+  return [lsort -unique $slow]
+}
+
+proc nearest_buffer {x y} {
+  global modules module_places
+  set best ""
+  set best_distance 0
+  dict for {module cells} $modules {
+    if {![dict exists $cells buf]} continue
+    lassign [dict get $module_places $module] mx my
+    set distance [expr {abs($mx - $x) + abs($my - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $module
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "fix: no spare buffer left" }
+  return $best
+}
+
+set buffered {}
+set slow [slow_nets $touched]
+if {[llength $slow] > 0} {
+  global_route -start_incremental
+  foreach net $slow {
+    set driver [$net getFirstOutput]
+    lassign [centre [$driver getInst]] x y
+    set module [nearest_buffer $x $y]
+    set buffer [take_cell $module buf]
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {![string match fix_* [$net getName]] && [lsearch -exact $added_loads $name] < 0} continue
+      set iterm
+    }]
+    set buffered_net [odb::dbNet_create $block [$net getName]_spare_buffer]
+    $buffered_net setSigType SIGNAL
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      connect $inst $pin $buffered_net
+    }
+    connect $buffer A $net
+    connect $buffer Y $buffered_net
+    lappend buffered [list [$net getName] [$buffer getName] [llength $loads]]
+    puts "fix: [$net getName] buffered by [$buffer getName] ([llength $loads] loads)"
+  }
+  foreach object [lsort -unique $held] { $object setDoNotTouch 1 }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  set left [slow_nets $touched]
+  puts "fix: [llength $left] changed nets over 108 ps on the estimate after buffering"
+}
+
+detailed_route -output_drc $out_dir/fix_route_drc.rpt -verbose 1
+
+# CELLS UNCHANGED
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+    puts "fix: cell $name changed"
+    incr moved
+  }
+}
+if {$moved > 0 || [dict size $placed] != [llength [$block getInsts]]} {
+  error "fix: $moved cells changed, added or removed; the fix must be metal-only"
+}
+
+# CHANGE LIST
+set stream [open $out_dir/fix_changes.txt w]
+puts $stream "# half way module compare_pin old_net new_net {valid_tap l3 l2 l1 l0} {nor nand aoi inv}"
+foreach change $changes { puts $stream $change }
+foreach entry $buffered { puts $stream "buffer $entry" }
+puts $stream "# touched nets"
+foreach net $touched { puts $stream "net [$net getName]" }
+close $stream
+
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+
+# FIX REVISION
+routed_timing fix_after
