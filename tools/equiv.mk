@@ -100,3 +100,40 @@ equiv-eco-lane-bad: eco-lane
 	  status=$$?; grep -q '"verdict": *"NOT-EQUIVALENT"' $(LANE_ECO_DIR)/equiv_bad/run/report.json && test $$status -eq 1 \
 	  || { echo "equiv-eco-lane-bad: the inverter was not found (exit $$status)"; exit 1; }
 	@echo "equiv-eco-lane-bad: the inverted buffer was found different"
+
+# FIX REVISION
+# The patched synthesis against a routed cluster netlist, register by register, with
+# scan_en held low and the scan outputs taken off both sides (the synthesis has no
+# chains). Against the ECO netlist the check names the registers whose next state the
+# fix changes, which is where the edit is made; against the fix netlist it must pass.
+# Registers are matched by behaviour (mode settled), since the routed copy holds the
+# spare flops, which the synthesis has no partner for: their D is tied low and only
+# the next flop's scan input reads them. Sign-off's equivalence pairs them itself.
+# $(call fix_equivalence,FOLDER,ROUTED_NETLIST)
+fix_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
+  NETLIST=$(CLUSTER_FIX_NETLIST) CHECK_NETLIST=$(1)/in/golden.v DESIGN_TOP=lma_cluster REMOVE_PORTS='scan_out*' \
+    EXTRA_LEFS=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef $(call layout,flow/check_netlist.tcl) > $(1)/golden.log 2>&1 && \
+  NETLIST=$(2) CHECK_NETLIST=$(1)/in/candidate.v DESIGN_TOP=lma_cluster REMOVE_PORTS='scan_out*' \
+    EXTRA_LEFS=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef $(call layout,flow/check_netlist.tcl) > $(1)/candidate.log 2>&1 && \
+  cp $(LANE_ECO_VIEWS_DIR)/lma_lane_slow.lib $(1)/in/ && \
+  { echo "input_paths: [in/golden.v, in/candidate.v]"; \
+    echo "verilog_design1_top: lma_cluster"; echo "verilog_design2_top: lma_cluster"; \
+    echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS) $(CLUSTER_MACRO_LIBS),'$(lib)', )'in/lma_lane_slow.lib']"; \
+    echo "mode: settled"; echo "clock: [clk]"; echo "constants: {scan_en: 0}"; \
+    echo "budget_wall_s: $(EQUIV_BUDGET)"; echo "threads: $(NUM_CORES)"; \
+    echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml && \
+  cd -P $(1) && $(EQUIV) --config job.yaml
+
+.PHONY: equiv-fix equiv-fix-find
+
+equiv-fix: fix-cluster synth-cluster-fix views-lane-eco
+	$(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv,$(CLUSTER_FIX_DIR)/6_final.v)
+
+# On the ECO netlist the check must fail (exit 1) on the report stage's registers alone.
+equiv-fix-find: eco-cluster synth-cluster-fix views-lane-eco
+	( $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find,$(CLUSTER_ECO_DIR)/6_final.v) > /dev/null 2>&1 ); \
+	  status=$$?; test $$status -eq 1 || { echo "equiv-fix-find: the ECO netlist gave exit $$status, not a difference"; exit 1; }
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  names = sorted({item["golden"].split("[")[0] for item in report["diagnosis"]["failing"]}); \
+	  print("equiv-fix-find: %d points differ, in %s" % (report["diagnosis"]["failing_found"], ", ".join(names))); \
+	  sys.exit(0 if names == ["u_report.stage_beat"] else 1)' $(CLUSTER_FIX_DIR)/equiv_find/report.json
