@@ -135,16 +135,18 @@ include flow/handoff.mk
 # Both levels of both revisions from the checkout to GDS, the sign-off command on each
 # configuration, the own checks on the routed layouts and the hand-off views. Every step
 # runs even where one before it fails, and the target fails if any did. The two lane
-# runs go side by side once every layout is built, and then the two cluster runs, which
+# runs go side by side once every layout is built, and then the three cluster runs, which
 # read the lanes' reports. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_LANE_RUNS = lane:lane-final:6 lane_eco:lane-eco:6
-SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:6 cluster_eco:cluster-eco:6
+SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:5 cluster_eco:cluster-eco:5 cluster_fix:cluster-fix:5
 SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad scan-eco \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
-  picture-route-lane picture-route-cluster picture-route-cluster-eco handoff
+  test-model-fix bench-fix bench-fix-bad xcheck-fix equiv-fix equiv-fix-find fix-touch fix-report \
+  flat-timing-fix targets-fix scan-fix \
+  picture-route-lane picture-route-cluster picture-route-cluster-eco picture-route-cluster-fix handoff
 
 # $(call signoff_batch,RUNS): NAME:OUT:CORES entries run side by side; fails if any fails.
 signoff_batch = mkdir -p build/signoff; pids=; \
@@ -160,7 +162,8 @@ signoff_batch = mkdir -p build/signoff; pids=; \
 
 .PHONY: signoff signoff-runs
 
-signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco start-db-lane gds-cluster views-cluster gds-cluster-eco views-cluster-eco start-db-cluster
+signoff-runs: gds-lane views-lane gds-lane-eco views-lane-eco start-db-lane gds-cluster views-cluster gds-cluster-eco views-cluster-eco start-db-cluster \
+  synth-cluster-fix gds-cluster-fix views-cluster-fix start-db-cluster-eco
 	@status=0; { $(call signoff_batch,$(SIGNOFF_LANE_RUNS)); } || status=1; \
 	{ $(call signoff_batch,$(SIGNOFF_CLUSTER_RUNS)); } || status=1; exit $$status
 

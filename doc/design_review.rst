@@ -143,17 +143,17 @@ runs are in ``runs/``.
      - A fix that needs a register fails. A spare flop hung on the nearest leaf net is a new sink that the frozen tree refuses, near the verify compare most leaves are gated, and a plain DFF loses full scan.
      - serious
      - Spare flops are tree sinks and chain members from the start, so a fix rewires only D and Q. A register behind a clock gate in the RTL gets a hold multiplexer on D from spare gates.
-     - not yet run: no metal-only change exists, and no trial on a copy was made. The spare-reach check shows every spare flop on the free-running clock and in a chain
+     - not yet run: release 1.2's metal-only change needs no register, and no trial on a copy was made. The spare-reach check shows every spare flop on the free-running clock and in a chain
    * - E3
      - Weak spares cannot drive the reach. A NOR2xp33 on 25 um of route rises in about 168 ps at SS, over the ECO revision's 120 ps, and a metal-only change cannot resize or buffer it.
      - serious
      - x1 drives for every spare gate.
-     - the specification's spare table (Spare cells), generated from the Liberty; the slew check of the first metal-only change's sign-off is not yet run
+     - the specification's spare table (Spare cells), generated from the Liberty; sign-off's electrical check of ``cluster_fix`` (run 34) with 32 spare gates and 2 spare buffers wired in, and the fix stage's transition step, which buffers a changed net over 108 ps on the estimate (2 nets)
    * - E4
      - A netlist difference does not isolate a fix, because synthesis renumbers every combinational cell and the routed netlist carries repair buffers, hold cells and scan flops.
      - serious
      - Equivalence between the release netlist and the patched synthesis names the registers whose next state changed, the edit is written in those cones with the nearest spares, and the same check proves it.
-     - not yet run: no metal-only change exists. The method is in the specification (Spare cells)
+     - release 1.2's metal-only change (run 34): ``make equiv-fix-find`` fails the ECO netlist against the patched synthesis on 98 points, all in the report stage's beat register, which located the edit at the 8 ways' compare gates; ``make equiv-fix`` proves the fix netlist equal to the patched synthesis, and sign-off's equiv of ``cluster_fix`` proves it against the patched RTL (6 of 6 items)
    * - E5
      - Modules for dense units cannot be placed beside them before global placement, since the floorplan gives the units no region.
      - minor

@@ -533,3 +533,43 @@ registers whose next state changed, the edit is written by hand in those
 cones with the nearest spares, and the same check proves the result. Only the
 changed nets are rerouted, and its sign-off configuration keeps the base
 layers, ports, pins, outline and clock tree frozen.
+
+Fix revision (release 1.2)
+--------------------------
+
+Release 1.2 changes one rule of the verify compare: a valid way whose length
+field is under 3 (L of 1 to 3) never matches, where release 1.1 compared it as
+class 4 on its L bytes (interface document, Matching). The RTL change is one
+more term on each of the 8 way matches, ``eco/fix/rtl.patch``. The read-back
+path reads the same metadata flops through its own gates, so the fix gates only
+the compare's use of the valid bit.
+
+The change is made in metal on the ECO revision's routed cluster
+(``eco/fix.tcl``, ``make fix-cluster``, ``build/cluster_fix``); the lanes stay
+the ECO lanes. Equivalence of the ECO netlist against the patched synthesis
+(``make equiv-fix-find``) fails on 98 points, all in the report stage's beat
+register (match and rule bits). Their cones meet each way's valid bit at one
+compare gate, which the script names. Each such gate input now takes::
+
+    valid_n' = INV(AOI22(NOR2(l3, l2), NAND2(l1, l0), valid_n, 1))
+
+where ``valid_n`` is the valid flop's output side and ``l3`` to ``l0`` the
+length field at true polarity, each tapped where its buffer tree comes
+nearest. That is 4 spare gates a way, 32 in all. The AOI22 and inverter come
+from one module and the NOR2 and NAND2 from another or the same, the pair with
+the least wire to add, so that the four half-0 ways, whose compare gates sit
+within 5 um of each other, can share the NOR2 and NAND2 pairs of the nearest
+modules. A changed net whose transition passes 108 ps on the global route's
+estimate gets the BUFx4f of the module nearest its driver, which takes the loads
+that the edit added. Only the changed nets lose their wires, and the router
+routes them. The stage stops if any cell was added, removed, resized or moved.
+The change report (``runs/cluster_fix_changes.rst``) lists each spare cell with
+its distance from its nets, each terminal cut or added, the wire per layer and
+the spare cells left.
+
+The sign-off configuration ``cluster_fix`` takes the patched RTL as its design
+and its synthesis as ``files.synth``, so its equivalence check proves the
+changed netlist against the patched RTL, and it runs the patched testbench on
+that netlist. Its frozen check starts from the ECO revision's routed database
+and keeps ports, pins, pin order, outline, clock tree, placement and base
+layers.

@@ -71,7 +71,12 @@ FIX_CHECKS = $(ECO_CHECKS) CHECKS_DIR=build/checks_fix \
   CHECK_CLUSTER_NETLIST=$(CLUSTER_FIX_DIR)/6_final.v CHECK_CLUSTER_DEF=$(CLUSTER_FIX_DIR)/6_final.def \
   CHECK_CLUSTER_DB=$(CLUSTER_FIX_DIR)/6_final.odb CHECK_CLUSTER_IR=build/signoff/cluster-fix/report.json
 
-.PHONY: flat-timing-fix targets-fix scan-fix xcheck-fix
+.PHONY: flat-timing-fix targets-fix scan-fix xcheck-fix fix-touch
+
+# No cell of the ECO revision may be added, removed, resized or moved: limits of zero.
+fix-touch: fix-cluster
+	@mkdir -p $(ECO_TOUCH_DIR)
+	$(call eco_touch,cluster_fix,$(CLUSTER_ECO_DIR)/6_final.def,$(CLUSTER_FIX_DIR)/6_final.def) --max-share 0 --max-move 0
 
 flat-timing-fix: fix-cluster views-lane-eco
 	@$(MAKE) --no-print-directory flat-timing $(FIX_CHECKS)
