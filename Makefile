@@ -139,7 +139,7 @@ include flow/handoff.mk
 # read the lanes' reports. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_LANE_RUNS = lane:lane-final:6 lane_eco:lane-eco:6
-SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:5 cluster_eco:cluster-eco:5 cluster_fix:cluster-fix:5
+SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:4 cluster_eco:cluster-eco:4 cluster_fix:cluster-fix:4
 SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad scan-eco \
