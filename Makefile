@@ -146,7 +146,7 @@ SIGNOFF_STEPS = signoff-runs \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
   test-model-fix bench-fix bench-fix-bad xcheck-fix equiv-fix equiv-fix-find fix-touch fix-report \
   flat-timing-fix targets-fix scan-fix \
-  picture-route-lane picture-route-cluster picture-route-cluster-eco picture-route-cluster-fix handoff
+  picture-route-lane picture-route-cluster picture-route-cluster-eco picture-route-cluster-fix picture-fix-nets handoff
 
 # $(call signoff_batch,RUNS): NAME:OUT:CORES entries run side by side; fails if any fails.
 signoff_batch = mkdir -p build/signoff; pids=; \

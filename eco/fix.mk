@@ -11,7 +11,7 @@ CLUSTER_FIX_VIEWS = $(CLUSTER_FIX_VIEWS_DIR)/lma_cluster.lef $(CLUSTER_FIX_VIEWS
   $(foreach corner,$(LANE_VIEW_CORNERS),$(CLUSTER_FIX_VIEWS_DIR)/lma_cluster_$(corner).lib $(CLUSTER_FIX_VIEWS_DIR)/lma_cluster_$(corner).spef)
 
 .PHONY: synth-cluster-fix start-db-cluster-eco fix-cluster gds-cluster-fix views-cluster-fix signoff-cluster-fix \
-        picture-route-cluster-fix equiv-fix equiv-fix-bad fix-report
+        picture-route-cluster-fix picture-fix-nets fix-report
 
 # REFERENCE
 synth-cluster-fix: fix-sources
@@ -55,6 +55,15 @@ picture-route-cluster-fix: fix-cluster
 	  -- $(CLUSTER_FIX_DIR)/6_final.def $(LANE_ECO_VIEWS_DIR)/lma_lane.lef flow/cluster/picture.tcl \
 	  -- QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_FIX_DIR)/6_final.def IMAGE=runs/cluster_fix_route.png \
 	     LANE_LEF=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef openroad -exit -no_init flow/cluster/picture.tcl
+
+# The window around the verify compare, with the changed nets highlighted; the
+# highlight needs the viewer's own session, run without a display.
+picture-fix-nets: fix-cluster
+	$(REDO) --log $(CLUSTER_FIX_DIR)/picture_nets.log $(CLUSTER_FIX_DIR)/picture_nets.stamp runs/cluster_fix_nets.png \
+	  -- $(CLUSTER_FIX_DIR)/6_final.def $(CLUSTER_FIX_DIR)/fix_changes.txt $(LANE_ECO_VIEWS_DIR)/lma_lane.lef eco/fix_picture.tcl \
+	  -- QT_QPA_PLATFORM=offscreen DEF=$(CLUSTER_FIX_DIR)/6_final.def IMAGE=runs/cluster_fix_nets.png \
+	     LANE_LEF=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef CHANGES=$(CLUSTER_FIX_DIR)/fix_changes.txt \
+	     openroad -gui -exit -no_init eco/fix_picture.tcl
 
 # CHANGE REPORT
 # Generated into runs/ from the two layouts; the file says so.
