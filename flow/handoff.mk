@@ -6,24 +6,38 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_TIMING_CORNERS = slow fast
+HANDOFF_SPEF_CORNERS = slow:SS typical:TT fast:FF
 
 # $(call handoff_copy,FOLDER,TOP,GDS,VIEWS_DIR)
-handoff_copy = rm -rf $(1) && mkdir -p $(1)/sdc && cp $(3) $(1)/$(2).gds && \
+handoff_copy = rm -rf $(1) && mkdir -p $(1)/sdc $(1)/forms && cp $(3) $(1)/$(2).gds && \
   cp $(4)/$(2).lef $(4)/$(2).v $(foreach corner,$(LANE_VIEW_CORNERS),$(4)/$(2)_$(corner).lib $(4)/$(2)_$(corner).spef) $(1)/
 
-# $(call handoff_sdc,FOLDER,LEVEL,TOP,DATABASE,SDC_SUFFIX,ENV): the constraints of each
-# mode at each corner, read on the routed layout with that corner alone and its
-# parasitics, and written out flat. The port budgets name the register nearest the
-# mean clock arrival, which differs by corner (16 ps at FF in the lane against a
-# register chosen over both corners at once), so each corner gets its own file.
+# $(call handoff_sdc,FOLDER,LEVEL,TOP,LAYOUT_DIR,SDC_SUFFIX,RUN,ENV): the constraints of
+# each mode at each corner, read on the routed layout with that corner alone and
+# sign-off's parasitics of it, and written out flat. The port budgets count from the
+# clock's mean arrival at the registers, which differs by corner, so each corner gets
+# its own file. A check copy that counts from the register the constraints name is
+# timed port by port against the constraints themselves (forms/).
 handoff_sdc = for mode in $(HANDOFF_MODES); do for corner in $(LANE_VIEW_CORNERS); do \
-	  sdc=$(1)/sdc/$(3)_$${mode}_$${corner}.sdc; \
-	  $(6) LEVEL=$(2) DESIGN_TOP=$(3) DATABASE=$(4) CORNERS=$$corner SPEF=$(1)/$(3)_$${corner}.spef \
-	    SDC=constraints/lma_$(2)_$${mode}$(5).sdc RESOLVED_SDC=$$sdc \
-	    $(call layout,flow/resolve_sdc.tcl) > $$sdc.log 2>&1 || { tail -20 $$sdc.log; exit 1; }; \
-	  ! grep -n '^ *source\|/opt/\|$(CURDIR)' $$sdc || { echo "$$sdc is not resolved"; exit 1; }; \
-	  rm $$sdc.log; \
+	  process=$$(echo $(HANDOFF_SPEF_CORNERS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	  sdc=$(1)/sdc/$(3)_$${mode}_$${corner}.sdc; forms=$(1)/forms/$${mode}_$${corner}; \
+	  session="$(7) LEVEL=$(2) DESIGN_TOP=$(3) DATABASE=$(4)/6_final.odb CORNERS=$$corner \
+	    REFERENCE_SPEF=build/signoff/$(6)/parasitics/$$process.spef"; \
+	  env $$session SDC=constraints/lma_$(2)_$${mode}$(5).sdc RESOLVED_SDC=$$sdc CHECK_SDC=$$forms.sdc \
+	    PORT_SLACK=$${forms}_pin.tsv $(call layout,flow/resolve_sdc.tcl) > $$sdc.log 2>&1 || { tail -20 $$sdc.log; exit 1; }; \
+	  grep "^$$sdc: " $$sdc.log; \
+	  ! grep -n '^ *source\|/opt/\|$(CURDIR)\|reference_pin' $$sdc || { echo "$$sdc is not resolved"; exit 1; }; \
+	  env $$session SDC=$$forms.sdc PORT_SLACK=$${forms}_number.tsv \
+	    $(call layout,flow/resolve_sdc.tcl) > $$forms.log 2>&1 || { tail -20 $$forms.log; exit 1; }; \
+	  python3 checks/handoff_compare.py forms $${forms}_pin.tsv $${forms}_number.tsv || exit 1; \
+	  rm $$sdc.log $$forms.log; \
 	done; done && (cd $(1) && sha256sum *.* sdc/*.sdc > MANIFEST)
+
+# $(call handoff_folder,FOLDER,LEVEL,LAYOUT_DIR,VIEWS_DIR,SDC_SUFFIX,RUN,ENV): the hand-off
+# of one revision and level, once its sign-off run is known to be of this layout.
+handoff_folder = python3 checks/handoff_compare.py signed build/signoff/$(6) $(3)/6_final.def && \
+  $(call handoff_copy,$(1),lma_$(2),$(3)/6_final.gds,$(4)) && \
+  $(call handoff_sdc,$(1),$(2),lma_$(2),$(3),$(5),$(6),$(7))
 
 .PHONY: handoff handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco handoff-timing
 
@@ -31,20 +45,16 @@ handoff: handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco
 	@$(MAKE) --no-print-directory handoff-timing
 
 handoff-lane: gds-lane views-lane
-	$(call handoff_copy,$(HANDOFF_DIR)/base/lane,lma_lane,$(LANE_DIR)/6_final.gds,$(LANE_VIEWS_DIR))
-	$(call handoff_sdc,$(HANDOFF_DIR)/base/lane,lane,lma_lane,$(LANE_DIR)/6_final.odb,)
+	$(call handoff_folder,$(HANDOFF_DIR)/base/lane,lane,$(LANE_DIR),$(LANE_VIEWS_DIR),,lane-final)
 
 handoff-cluster: gds-cluster views-cluster
-	$(call handoff_copy,$(HANDOFF_DIR)/base/cluster,lma_cluster,$(CLUSTER_DIR)/6_final.gds,$(CLUSTER_VIEWS_DIR))
-	$(call handoff_sdc,$(HANDOFF_DIR)/base/cluster,cluster,lma_cluster,$(CLUSTER_DIR)/6_final.odb,,LANE_VIEWS=$(LANE_VIEWS_DIR))
+	$(call handoff_folder,$(HANDOFF_DIR)/base/cluster,cluster,$(CLUSTER_DIR),$(CLUSTER_VIEWS_DIR),,cluster-full,LANE_VIEWS=$(LANE_VIEWS_DIR))
 
 handoff-lane-eco: gds-lane-eco views-lane-eco
-	$(call handoff_copy,$(HANDOFF_DIR)/eco/lane,lma_lane,$(LANE_ECO_DIR)/6_final.gds,$(LANE_ECO_VIEWS_DIR))
-	$(call handoff_sdc,$(HANDOFF_DIR)/eco/lane,lane,lma_lane,$(LANE_ECO_DIR)/6_final.odb,_eco)
+	$(call handoff_folder,$(HANDOFF_DIR)/eco/lane,lane,$(LANE_ECO_DIR),$(LANE_ECO_VIEWS_DIR),_eco,lane-eco)
 
 handoff-cluster-eco: gds-cluster-eco views-cluster-eco
-	$(call handoff_copy,$(HANDOFF_DIR)/eco/cluster,lma_cluster,$(CLUSTER_ECO_DIR)/6_final.gds,$(CLUSTER_ECO_VIEWS_DIR))
-	$(call handoff_sdc,$(HANDOFF_DIR)/eco/cluster,cluster,lma_cluster,$(CLUSTER_ECO_DIR)/6_final.odb,_eco,LANE_VIEWS=$(LANE_ECO_VIEWS_DIR))
+	$(call handoff_folder,$(HANDOFF_DIR)/eco/cluster,cluster,$(CLUSTER_ECO_DIR),$(CLUSTER_ECO_VIEWS_DIR),_eco,cluster-eco,LANE_VIEWS=$(LANE_ECO_VIEWS_DIR))
 
 # HAND-OFF TIMING
 # A fresh session for each revision, level, mode and corner reads only the hand-off
@@ -57,7 +67,6 @@ handoff-cluster-eco: gds-cluster-eco views-cluster-eco
 # without their enable conditions, and a plain session does not. Every session runs,
 # so one miss does not hide the others.
 HANDOFF_SETS = base/lane:lane-final base/cluster:cluster-full eco/lane:lane-eco eco/cluster:cluster-eco
-HANDOFF_SPEF_CORNERS = slow:SS typical:TT fast:FF
 
 # $(call handoff_session,FOLDER,RUN,MODE,CORNER,OUT,EXTRA)
 handoff_session = env FLOW_HOME=$(FLOW_HOME) HANDOFF=$(1) DESIGN_TOP=lma_$${level} MODE=$(3) CORNER=$(4) \
@@ -68,13 +77,14 @@ handoff_session = env FLOW_HOME=$(FLOW_HOME) HANDOFF=$(1) DESIGN_TOP=lma_$${leve
 handoff-timing:
 	@status=0; for set in $(HANDOFF_SETS); do \
 	  folder=$(HANDOFF_DIR)/$${set%%:*}; run=build/signoff/$${set#*:}; level=$${folder##*/}; \
+	  test -f $$folder/MANIFEST || { echo "FAIL handoff $${set%%:*}: no hand-off in $$folder"; status=1; continue; }; \
 	  rm -rf $$folder/timing $$folder/timing_signoff_spef; mkdir -p $$folder/timing $$folder/timing_signoff_spef; \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_CORNERS); do \
 	    process=$$(echo $(HANDOFF_SPEF_CORNERS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
 	    $(call handoff_session,$$folder,$$run,$${mode},$${corner},timing); \
 	    $(call handoff_session,$$folder,$$run,$${mode},$${corner},timing_signoff_spef,SIGNOFF_SPEF=$$run/parasitics/$$process.spef); \
 	  done; done; \
-	  python3 checks/handoff_compare.py $$folder/timing $$run/report.json || status=1; \
-	  python3 checks/handoff_compare.py $$folder/timing_signoff_spef $$run/report.json --tolerance-ps 1 --pessimism-ps 1 --binding \
-	    || status=1; \
+	  python3 checks/handoff_compare.py figures $$folder/timing $$run/report.json || status=1; \
+	  python3 checks/handoff_compare.py figures $$folder/timing_signoff_spef $$run/report.json --tolerance-ps 1 --pessimism-ps 1 \
+	    --binding || status=1; \
 	done; exit $$status
