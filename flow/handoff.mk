@@ -8,6 +8,9 @@ HANDOFF_MODES = func shift
 HANDOFF_TIMING_CORNERS = slow fast
 HANDOFF_SPEF_CORNERS = slow:SS typical:TT fast:FF
 
+CLUSTER_FIX_DIR ?= build/cluster_fix
+CLUSTER_FIX_VIEWS_DIR ?= $(CLUSTER_FIX_DIR)/views
+
 # $(call handoff_copy,FOLDER,TOP,GDS,VIEWS_DIR)
 handoff_copy = rm -rf $(1) && mkdir -p $(1)/sdc $(1)/forms && cp $(3) $(1)/$(2).gds && \
   cp $(4)/$(2).lef $(4)/$(2).v $(foreach corner,$(LANE_VIEW_CORNERS),$(4)/$(2)_$(corner).lib $(4)/$(2)_$(corner).spef) $(1)/
@@ -39,9 +42,9 @@ handoff_folder = python3 checks/handoff_compare.py signed build/signoff/$(6) $(3
   $(call handoff_copy,$(1),lma_$(2),$(3)/6_final.gds,$(4)) && \
   $(call handoff_sdc,$(1),$(2),lma_$(2),$(3),$(5),$(6),$(7))
 
-.PHONY: handoff handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco handoff-timing
+.PHONY: handoff handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco handoff-cluster-fix handoff-timing
 
-handoff: handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco
+handoff: handoff-lane handoff-cluster handoff-lane-eco handoff-cluster-eco handoff-cluster-fix
 	@$(MAKE) --no-print-directory handoff-timing
 
 handoff-lane: gds-lane views-lane
@@ -56,6 +59,10 @@ handoff-lane-eco: gds-lane-eco views-lane-eco
 handoff-cluster-eco: gds-cluster-eco views-cluster-eco
 	$(call handoff_folder,$(HANDOFF_DIR)/eco/cluster,cluster,$(CLUSTER_ECO_DIR),$(CLUSTER_ECO_VIEWS_DIR),_eco,cluster-eco,LANE_VIEWS=$(LANE_ECO_VIEWS_DIR))
 
+# The metal-only fix of the cluster keeps the ECO constraints and the ECO lane.
+handoff-cluster-fix: gds-cluster-fix views-cluster-fix
+	$(call handoff_folder,$(HANDOFF_DIR)/fix/cluster,cluster,$(CLUSTER_FIX_DIR),$(CLUSTER_FIX_VIEWS_DIR),_eco,cluster-fix,LANE_VIEWS=$(LANE_ECO_VIEWS_DIR))
+
 # HAND-OFF TIMING
 # A fresh session for each revision, level, mode and corner reads only the hand-off
 # (and the kit). Its slack may read worse than the sign-off run of that configuration,
@@ -66,17 +73,21 @@ handoff-cluster-eco: gds-cluster-eco views-cluster-eco
 # other corners and in shift mode is listed only: sign-off reads the kit's clock gates
 # without their enable conditions, and a plain session does not. Every session runs,
 # so one miss does not hide the others.
-HANDOFF_SETS = base/lane:lane-final base/cluster:cluster-full eco/lane:lane-eco eco/cluster:cluster-eco
+HANDOFF_SETS = base/lane:lane-final base/cluster:cluster-full eco/lane:lane-eco eco/cluster:cluster-eco fix/cluster:cluster-fix
+
+# The revision of the lane hand-off that each revision's cluster is timed with.
+HANDOFF_LANES = base:base eco:eco fix:eco
 
 # $(call handoff_session,FOLDER,RUN,MODE,CORNER,OUT,EXTRA)
 handoff_session = env FLOW_HOME=$(FLOW_HOME) HANDOFF=$(1) DESIGN_TOP=lma_$${level} MODE=$(3) CORNER=$(4) \
-  SUMMARY=$(1)/$(5)/$(3)_$(4).txt $$(test $$level = cluster && echo LANE_HANDOFF=$$(dirname $(1))/lane) $(6) \
+  SUMMARY=$(1)/$(5)/$(3)_$(4).txt $$(test $$level = cluster && echo LANE_HANDOFF=$(HANDOFF_DIR)/$$lane/lane) $(6) \
   $(call timing,checks/handoff_timing.tcl) > $(1)/$(5)/$(3)_$(4).log 2>&1 || status=1; \
   grep '^handoff ' $(1)/$(5)/$(3)_$(4).log
 
 handoff-timing:
 	@status=0; for set in $(HANDOFF_SETS); do \
 	  folder=$(HANDOFF_DIR)/$${set%%:*}; run=build/signoff/$${set#*:}; level=$${folder##*/}; \
+	  revision=$${set%%/*}; lane=$$(echo $(HANDOFF_LANES) | tr ' ' '\n' | sed -n "s/^$$revision://p"); \
 	  test -f $$folder/MANIFEST || { echo "FAIL handoff $${set%%:*}: no hand-off in $$folder"; status=1; continue; }; \
 	  rm -rf $$folder/timing $$folder/timing_signoff_spef; mkdir -p $$folder/timing $$folder/timing_signoff_spef; \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_CORNERS); do \
