@@ -30,6 +30,12 @@ if {[info exists ::env(LANE_HANDOFF)]} {
 
 read_verilog $folder/$top.v
 link_design $top
+
+# The timing tool's own settings, where its defaults time otherwise than sign-off.
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
+}
+
 # With SIGNOFF_SPEF the sign-off run's own extraction stands in for the hand-off's.
 if {[info exists ::env(SIGNOFF_SPEF)]} {
   read_spef $::env(SIGNOFF_SPEF)

@@ -78,9 +78,15 @@ HANDOFF_SETS = base/lane:lane-final base/cluster:cluster-full eco/lane:lane-eco 
 # The revision of the lane hand-off that each revision's cluster is timed with.
 HANDOFF_LANES = base:base eco:eco fix:eco
 
+# The timing tool's own settings for the session. By default it times a gate's inputs
+# that carry one signal as switching together, which sign-off does not (3.5 ps on one
+# stage of the lane's worst setup path at SS).
+HANDOFF_TIMING_HOOK ?= $(wildcard tools/handoff_timing.tcl)
+
 # $(call handoff_session,FOLDER,RUN,MODE,CORNER,OUT,EXTRA)
 handoff_session = env FLOW_HOME=$(FLOW_HOME) HANDOFF=$(1) DESIGN_TOP=lma_$${level} MODE=$(3) CORNER=$(4) \
-  SUMMARY=$(1)/$(5)/$(3)_$(4).txt $$(test $$level = cluster && echo LANE_HANDOFF=$(HANDOFF_DIR)/$$lane/lane) $(6) \
+  SUMMARY=$(1)/$(5)/$(3)_$(4).txt $$(test $$level = cluster && echo LANE_HANDOFF=$(HANDOFF_DIR)/$$lane/lane) \
+  TIMING_HOOK=$(HANDOFF_TIMING_HOOK) $(6) \
   $(call timing,checks/handoff_timing.tcl) > $(1)/$(5)/$(3)_$(4).log 2>&1 || status=1; \
   grep '^handoff ' $(1)/$(5)/$(3)_$(4).log
 
