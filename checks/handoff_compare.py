@@ -81,32 +81,14 @@ def forms(args):
         print("FAIL forms %s: the two sessions time different ports" % label)
         return 1
 
-    failures = []
-    lower = []
-    for port in sorted(pin):
-        checks = ["setup_no_credit", "hold_no_credit"]
-        if pin[port]["direction"] == "input":
-            checks += ["setup", "hold"]
-        for column in checks:
-            gap = difference(number[port], pin[port], column)
-            if gap != 0.0:
-                failures.append("%s %s: number form %s, reference pin %s" % (port, column, number[port][column], pin[port][column]))
-        if pin[port]["direction"] == "output":
-            for column in ("setup", "hold"):
-                gap = difference(number[port], pin[port], column)
-                if gap is None or gap > 0.0:
-                    failures.append("%s %s: number form %s above reference pin %s" % (port, column, number[port][column],
-                                                                                   pin[port][column]))
-                elif gap < 0.0:
-                    lower.append(-gap)
-
-    inputs = sum(row["direction"] == "input" for row in pin.values())
+    failures = ["%s %s: number %s, reference pin %s" % (port, column, number[port][column], pin[port][column])
+                for port in sorted(pin) for column in ("setup", "hold")
+                if difference(number[port], pin[port], column) != 0.0]
     if failures:
         print("FAIL forms %s: %d differences, first %s" % (label, len(failures), "; ".join(failures[:3])))
         return 1
-    credit = "outputs read %.1f to %.1f ps lower" % (min(lower), max(lower)) if lower else "outputs the same"
-    print("PASS forms %s: %d ports the same without reconvergence credit; with it %d inputs the same, %s"
-          % (label, len(pin), inputs, credit))
+    inputs = sum(row["direction"] == "input" for row in pin.values())
+    print("PASS forms %s: setup and hold the same at %d inputs and %d outputs" % (label, inputs, len(pin) - inputs))
     return 0
 
 

@@ -42,11 +42,19 @@ if {[info exists ::env(SIGNOFF_SPEF)]} {
 } else {
   read_spef $folder/${top}_$corner.spef
 }
-read_sdc $folder/sdc/${top}_$::env(MODE)_$corner.sdc
+
+# With SDC a constraints file of the project stands in for the resolved one; its helper
+# finds the reference register on the tree.
+if {[info exists ::env(SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+} else {
+  read_sdc $folder/sdc/${top}_$::env(MODE)_$corner.sdc
+}
 
 # FIGURES
 proc slack_of {delay} {
-  with_output_to_variable text {report_checks -path_delay $delay -format slack_only -digits 2}
+  with_output_to_variable text [list report_checks -path_delay $delay -format slack_only -digits 2]
   foreach line [split $text \n] {
     if {[llength $line] == 2 && [string is double -strict [lindex $line end]]} { return [lindex $line end] }
   }
@@ -63,3 +71,26 @@ foreach {name delay} {setup_ps max hold_ps min} {
   puts "handoff $top $::env(MODE) $corner: $name $slack"
 }
 close $summary
+
+# PORT SLACK
+# Each port's worst setup and hold, and the reference register's early and late clock
+# arrival where the constraints name one, for comparing two forms of the same budgets.
+if {[info exists ::env(PORT_SLACK)]} {
+  set stream [open $::env(PORT_SLACK) w]
+  puts $stream "port\tdirection\tsetup\thold"
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    puts $stream [join [list [get_full_name $port] [get_property $port direction] [get_property $port slack_max] \
+      [get_property $port slack_min]] \t]
+  }
+  close $stream
+  if {[info commands at_mean_arrival] ne ""} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    set reference [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable arrival [list report_arrival -digits 6 $reference]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+      puts "handoff $top $::env(MODE) $corner: FAIL no arrival at the reference register"
+      exit 1
+    }
+    puts "reference [get_full_name $reference] $early $late"
+  }
+}
