@@ -136,10 +136,10 @@ cycle given to the chip (``sdc/TOP_shift.sdc``). In functional mode
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers, which the
-resolved constraints name as a reference register. The chip's side of each
-path must fit in the budget below, and the rest of the 909 ps cycle, less 27 ps
-of setup uncertainty, is the block's.
+Budgets count from the mean clock arrival at the block's registers, its flops
+without the SRAMs and lanes. The chip's side of each path must fit in the
+budget below, and the rest of the 909 ps cycle, less 27 ps of setup
+uncertainty, is the block's.
 
 ================================================  =========  ==========
 ports                                             mode       chip, ps
@@ -149,6 +149,23 @@ ports                                             mode       chip, ps
 ``scan_en``, ``scan_in*``, ``scan_out*``          func       364 (40%)
 every port                                        shift      4,000
 ================================================  =========  ==========
+
+The hand-off SDCs give that arrival as numbers for each corner, set once at
+the top of each file (``clock_arrival_early`` and ``clock_arrival_late``). Each
+is the mean over the registers on sign-off's own extraction of the layout.
+Setup counts from the late arrival and hold from the early one, at inputs and
+outputs alike: an input arrives its budget after the clock, and an output is
+required its budget before the next clock. In the cluster they are as below
+(base revision, ``make handoff-cluster``; the ECO revision's are within
+0.01 ps).
+
+======  =========  ========  ========
+corner  early, ps  late, ps  mean, ps
+======  =========  ========  ========
+SS      352.9      416.3     384.6
+TT      265.5      310.9     288.2
+FF      216.7      252.3     234.5
+======  =========  ========  ========
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints,
 and every output carries 4 fF. Hold is checked at every port with 0 ps of
@@ -161,32 +178,59 @@ Constraints
 The project's constraints set the port budgets against the register nearest
 the mean clock arrival, which a helper of the sign-off command finds in the
 session. The hand-off SDCs are written by the timing tool from the routed
-layout, one corner at a time, and name that register instead, so each file
-stands alone. The register differs by corner, which is why there is a file for
-each mode and corner. Read the file of the corner being timed.
+layout, one mode and corner at a time with sign-off's parasitics of that
+corner, and give the budgets as the numbers above. Each file therefore stands
+alone, names the extraction its numbers were taken from, and times the same
+budget on either SPEF. Read the file of the corner being timed.
+
+The numbers give the same check as the reference register. ``make handoff``
+times every mode at SS and FF twice in sign-off's own timer on sign-off's
+extraction, once with the project's constraints and once with the hand-off
+file with the register's arrival put in for the mean. Every port of both
+levels and both revisions had the same setup and hold slack in both. With the
+mean itself, port paths move by the register's distance from the mean, at
+most 1.3 ps (the lane at SS). In the cluster at SS, 20 registers lie within
+5 fs of the mean while their late arrivals spread over 3.5 ps, so sign-off
+picks a different register in the base and ECO clusters although their trees
+are the same. The layout tool's timer reads a reference pin on outputs
+otherwise (early arrival and reconvergence credit for setup), so the
+comparison is not made in it.
 
 ``make handoff-timing`` reads each revision's hand-off in a fresh session for
-each mode at SS and FF, with nothing else but the kit's libraries (release
-1.1, run 33):
+each mode at SS and FF, with nothing else but the kit's libraries (release 1.1
+layouts, hand-off of commit ``4fc4896``):
 
 * Hold comes within 1.2 ps of sign-off's at every mode and corner, with the
   hand-off SPEF and with sign-off's own extraction.
-* With the hand-off SPEF, setup reads up to 23 ps lower than sign-off's (the
-  cluster's functional setup at SS, +22.0 against +45.0 ps), because the
-  hand-off SPEF is the layout tool's extraction, which puts more load on long
-  wires than sign-off's own. The Liberty models were written from the same
-  SPEF, so they carry the same pessimism.
-* Port budgets count from a register at the clock's mean arrival. The
-  hand-off SDC names the register that the timing tool found on the layout
-  tool's extraction; sign-off finds its own on its extraction. The hand-off
-  session therefore reads setup a few ps off sign-off on port paths: with
-  sign-off's extraction, functional setup at SS is 2.5 ps lower in the lane
-  and 5.4 ps lower in the cluster (``rst_n`` into ``u_report.m_axis_tvalid``),
-  and with the hand-off SPEF the cluster's functional setup at FF reads 6.6 ps
-  higher, with about 200 ps in hand. The project's check allows 1 ps and 2 ps
-  and lists these as misses. Setup at FF on the lane's ``scan_out`` ports
-  reads up to 15.6 ps lower, and shift-mode setup at SS up to 8.9 ps lower;
-  those paths have over 200 ps of slack.
+* With the hand-off SPEF, setup reads up to 23 ps lower than sign-off's in
+  functional mode (the cluster at SS, +22.0 against +45.0 ps) and 26 ps lower
+  in shift mode, because the hand-off SPEF is the layout tool's extraction,
+  which puts more load on long wires than sign-off's own. The Liberty models
+  were written from the same SPEF, so they carry the same pessimism.
+* With sign-off's extraction, functional setup at SS reads 37.7 ps in the lane
+  and 38.1 ps in the cluster, against 40.2 and 45.0 ps. The session's timer
+  treats a gate's inputs that carry one signal as switching together, which
+  sign-off does not. On the lane's path from
+  ``gen_bank[4].u_bank.test_index_q[7]`` to ``u_scoreboard.hits_q[25]`` this
+  adds 3.5 ps at ``_27030_`` (AO32x1).
+  With the inputs timed one by one (a trial setting), the two read 40.2 and
+  44.6 ps. The session takes such settings from the timing tool's hook in
+  ``tools/``.
+* With the hand-off SPEF, the cluster's functional setup at FF reads 200.1 ps
+  against sign-off's 196.8 ps, on the same path in both (``m_axis_tready``
+  into ``u_report.reserved[2]``). Sign-off's reference register sees the clock
+  0.5 ps after the mean late arrival, and the rest is extraction. The hand-off
+  SPEF gives the path's wires 6.2 ps less delay (2.5 ps of it on the net into
+  ``rebuffer26682``), so the data arrives 5.4 ps earlier, while the capturing
+  register's clock arrives 2.6 ps earlier.
+* Setup at FF with sign-off's extraction and in shift mode is listed only. It
+  reads within 1.4 ps of sign-off, except the cluster's shift setup at SS
+  (10.4 ps lower, 9.6 ps in the ECO revision, and 0.4 ps with the trial
+  setting).
+
+The check allows 1 ps with sign-off's extraction and 2 ps with the hand-off
+SPEF, so it misses 6 of the 64 items of the base and ECO revisions without the
+trial setting and 2 with it (the cluster at FF in each revision).
 
 Keep-outs
 ---------
