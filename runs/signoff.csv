@@ -31,6 +31,22 @@ cluster_eco,setup_slack_ns,0.044198
 cluster_eco,synth_cells,25628
 cluster_eco,timed_endpoints,69499
 cluster_eco,wire_length_um,643543
+cluster_fix,bench_cycles,11168
+cluster_fix,bench_report_latency_max_cycles,39
+cluster_fix,bench_sustained_bytes_per_cycle,7.53
+cluster_fix,bench_zeros_bytes_per_cycle,1.12
+cluster_fix,cell_area_um2,7981.95
+cluster_fix,core_area_um2,41566.8
+cluster_fix,die_area_um2,125460
+cluster_fix,excepted_endpoints,0
+cluster_fix,exceptions,1
+cluster_fix,hold_slack_ns,0.00634
+cluster_fix,period_ns,0.909
+cluster_fix,power_mw,163.002
+cluster_fix,setup_slack_ns,0.044135
+cluster_fix,synth_cells,25273
+cluster_fix,timed_endpoints,69499
+cluster_fix,wire_length_um,644427
 lane,bench_cycles,5176
 lane,cell_area_um2,4607.51
 lane,core_area_um2,12101.6
