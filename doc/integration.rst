@@ -4,10 +4,11 @@ Kununurra-LMA integration notes
 Kununurra-LMA is delivered as one hardened block, ``lma_cluster``, of
 356.886 x 351.54 um in ASAP7, which holds four copies of the hardened lane
 partition ``lma_lane`` and 10 table SRAMs. It runs on one clock, ``clk``, at
-909 ps, and takes one supply pair, VDD and VSS. Two revisions are delivered:
-the base revision and the ECO revision, which differ only in repair buffers and
-in the constraints they are signed off against. Pins, outline, grid and clock
-tree are the same in both.
+909 ps, and takes one supply pair, VDD and VSS. Three revisions are
+delivered: the base revision, the ECO revision, which differs only in repair
+buffers and in the constraints it is signed off against, and the fix revision
+of release 1.2, which is the ECO revision with one functional change made in
+the wiring alone. Pins, outline, grid and clock tree are the same in all three.
 
 These notes give what chip integration needs to place, power, clock and time
 the block. Ports and their protocol are in the interface note; sizes and their
@@ -18,7 +19,8 @@ Hand-off
 
 ``make handoff`` writes one folder for each revision and level under
 ``build/handoff/REVISION/LEVEL`` (REVISION is ``base`` or ``eco``, LEVEL is
-``lane`` or ``cluster``). The cluster's folder is the block for the chip; the
+``lane`` or ``cluster``), and ``build/handoff/fix/cluster`` for the fix
+revision, whose lanes are the ECO lanes. The cluster's folder is the block for the chip; the
 lane's is the partition that the cluster was built and timed with, and is
 needed for flat timing across the hierarchy.
 
@@ -264,9 +266,8 @@ The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
 data transition limit from 160 to 120 ps. Its layouts are the base layouts
 with repair buffers added: none in the lanes, whose ECO layout is the base
 layout, and 113 in the spine, none of the base instances moved or resized, and no SRAM, lane, pin, outline or clock-tree
-change (``make eco-touch``; sign-off's frozen check agrees on the cluster and
-cannot judge the lane, whose ECO layout equals its start). Both revisions are
-equivalent register by register. Use the ECO revision's views with the ECO
+change (``make eco-touch``; sign-off's frozen check agrees at both levels).
+Both revisions are equivalent register by register. Use the ECO revision's views with the ECO
 constraints and the base revision's with the base ones; the two cannot be
 mixed, because the base views do not meet the 120 ps limit.
 
@@ -277,3 +278,15 @@ hold uncertainty                   5 ps                    10 ps
 data transition limit              160 ps                  120 ps
 added instances                    --                      lane 0, cluster 113
 =================================  ======================  ======================
+
+Release 1.2 adds the fix revision of the cluster, ``build/handoff/fix/cluster``,
+built on the ECO revision with the ECO lanes and the ECO constraints. It
+changes one behaviour: a valid table way whose length field gives L of 1 to 3
+never matches (interface note, Matching). The change is in the wiring alone.
+No cell is added, removed, moved or resized, and 32 spare gates and 2 spare
+buffers of 9 spine modules are wired in (``runs/cluster_fix_changes.rst``).
+Pins, outline, grid, clock tree and every mask below the wiring are those of
+the ECO revision, so a chip that holds the ECO revision takes the fix as a
+change of its wiring masks only. Its views replace the ECO cluster's; the
+lanes' are the ECO lanes'. The netlist differs from the ECO revision's in
+the nets around the verify compare, and is not equivalent to it.

@@ -410,6 +410,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,973
      - ``026-release-1-1.rst``
 
+   * - 34
+     - 3d042ee
+     - cluster, fix revision
+     - metal-only fix of the verify compare on the ECO revision, four rounds of the stage; cluster_fix 29 checks pass, record written after, levels on an older lane_eco report
+     - +44.1
+     - 0
+     - +6.3
+     - --
+     - 0
+     - 7,982
+     - ``027-cluster-fix.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
