@@ -199,40 +199,35 @@ otherwise (early arrival and reconvergence credit for setup), so the
 comparison is not made in it.
 
 ``make handoff-timing`` reads each revision's hand-off in a fresh session for
-each mode at SS and FF, with nothing else but the kit's libraries (release 1.1
-layouts, hand-off of commit ``4fc4896``):
+each mode at SS and FF, with nothing else but the kit's libraries (run 35,
+release 1.2):
 
 * Hold comes within 1.2 ps of sign-off's at every mode and corner, with the
   hand-off SPEF and with sign-off's own extraction.
 * With the hand-off SPEF, setup reads up to 23 ps lower than sign-off's in
-  functional mode (the cluster at SS, +22.0 against +45.0 ps) and 26 ps lower
-  in shift mode, because the hand-off SPEF is the layout tool's extraction,
-  which puts more load on long wires than sign-off's own. The Liberty models
-  were written from the same SPEF, so they carry the same pessimism.
-* With sign-off's extraction, functional setup at SS reads 37.7 ps in the lane
-  and 38.1 ps in the cluster, against 40.2 and 45.0 ps. The session's timer
-  treats a gate's inputs that carry one signal as switching together, which
-  sign-off does not. On the lane's path from
-  ``gen_bank[4].u_bank.test_index_q[7]`` to ``u_scoreboard.hits_q[25]`` this
-  adds 3.5 ps at ``_27030_`` (AO32x1).
-  With the inputs timed one by one (a trial setting), the two read 40.2 and
-  44.6 ps. The session takes such settings from the timing tool's hook in
-  ``tools/``.
-* With the hand-off SPEF, the cluster's functional setup at FF reads 200.1 ps
-  against sign-off's 196.8 ps, on the same path in both (``m_axis_tready``
-  into ``u_report.reserved[2]``). Sign-off's reference register sees the clock
-  0.5 ps after the mean late arrival, and the rest is extraction. The hand-off
-  SPEF gives the path's wires 6.2 ps less delay (2.5 ps of it on the net into
+  functional mode (the fix cluster at SS, +21.6 against +44.1 ps) and 15 ps
+  lower in shift mode, because the hand-off SPEF is the layout tool's
+  extraction, which puts more load on long wires than sign-off's own. The
+  Liberty models were written from the same SPEF, so they carry the same
+  pessimism.
+* With sign-off's extraction, functional setup at SS reads 40.2 ps in the lane
+  and 44.6 ps in each cluster, against sign-off's 40.2 and 44.1 to 45.0 ps.
+  The session times a gate's inputs one by one, as sign-off does (the timing
+  tool's hook in ``tools/``); with its default of inputs that carry one signal
+  switching together it read 3.5 ps less on the lane's worst path.
+* With the hand-off SPEF, each cluster's functional setup at FF reads 200.1 ps
+  against sign-off's 196.8 to 197.2 ps, on the same path in both
+  (``m_axis_tready`` into ``u_report.reserved[2]``). The hand-off SPEF gives
+  the path's wires 6.2 ps less delay (2.5 ps of it on the net into
   ``rebuffer26682``), so the data arrives 5.4 ps earlier, while the capturing
   register's clock arrives 2.6 ps earlier.
-* Setup at FF with sign-off's extraction and in shift mode is listed only. It
-  reads within 1.4 ps of sign-off, except the cluster's shift setup at SS
-  (10.4 ps lower, 9.6 ps in the ECO revision, and 0.4 ps with the trial
-  setting).
+* Setup at FF with sign-off's extraction and in shift mode is listed only, and
+  reads within 1.4 ps of sign-off.
 
 The check allows 1 ps with sign-off's extraction and 2 ps with the hand-off
-SPEF, so it misses 6 of the 64 items of the base and ECO revisions without the
-trial setting and 2 with it (the cluster at FF in each revision).
+SPEF, so it misses 3 of the 80 items of the five hand-offs: the clusters'
+functional setup at FF on the hand-off SPEF, optimistic by 2.9 to 3.4 ps
+on a path with 197 ps of slack.
 
 Keep-outs
 ---------

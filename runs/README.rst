@@ -422,6 +422,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,982
      - ``027-cluster-fix.rst``
 
+   * - 35
+     - 75bbb5d
+     - both levels, three revisions
+     - release 1.2: make signoff --release on a clean clone, 122 min; all five configurations SIGNOFF PASS; hand-off timing 3 of 80 items missed (FF setup on the hand-off SPEF)
+     - +44.1
+     - 0
+     - +6.3
+     - --
+     - 0
+     - 7,982
+     - ``028-release-1-2.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
