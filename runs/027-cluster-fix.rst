@@ -29,17 +29,16 @@ Rounds of the stage
 Each round ran the whole stage (about 6 minutes with its two extractions) and
 was judged on the flow's extraction at SS with the ECO revision's 120 ps.
 
-=====  ===============================================  ==================  ==========  =======
-round  module choice                                    worst changed pin   slew over   setup
-=====  ===============================================  ==================  ==========  =======
-1      one module a way, nearest the compare gate       g28 AOI22 B1        190.9 ps    +20.0
-2      one module a way, least added wire               g28 AOI22 B1        189.4 ps    +21.6
-3      AOI22 and INV from one module, NOR2 and NAND2    g28 AOI22 B1        187.0 ps    +14.6
-       from another, least added wire for the pair
-4      as 3, no tap on a hold cell's net, changed nets  none               0 pins      +21.6
-       over 108 ps on the estimate buffered by a
-       spare BUFx4f
-=====  ===============================================  ==================  ==========  =======
+=====  ======================================================  =================  =========  ======
+round  module choice                                           worst changed pin  slew       setup
+=====  ======================================================  =================  =========  ======
+1      one module a way, nearest the compare gate              g28 AOI22 B1       190.9 ps   +20.0
+2      one module a way, least added wire                      g28 AOI22 B1       189.4 ps   +21.6
+3      AOI22 and INV from one module, NOR2 and NAND2 from      g28 AOI22 B1       187.0 ps   +14.6
+       another, least added wire for the pair
+4      as 3, no tap on a hold cell's net, and changed nets     none over 120 ps   --         +21.6
+       over 108 ps on the estimate buffered by a spare BUFx4f
+=====  ======================================================  =================  =========  ======
 
 The four half-0 compare gates sit within 5 um of each other, so one module a
 way sent ways 2 and 3 to modules 25 to 30 um away with every tap that far
@@ -85,16 +84,16 @@ on the netlist (``gatesim``, every run of the patched testbench) passed.
 and ``record`` had no row; the rows were then written by two ``--only ...
 --record`` runs. Both are run again in release run 35.
 
-============================  ===========  ===========
+============================  ============  ============
 figure                        ECO (run 32)  fix (run 34)
-============================  ===========  ===========
+============================  ============  ============
 setup at SS                   +44.2 ps     +44.1 ps
 hold at FF                    +6.3 ps      +6.3 ps
 worst data transition at SS   112.7 ps     112.6 ps
 IR drop                       1.19%        1.19%
 power (TT, workload)          163.0 mW     163.0 mW
 wire length                   643,543 um   644,427 um
-============================  ===========  ===========
+============================  ============  ============
 
 Own checks on the fix layout, all passing: scan shift through the 20 chains
 (``make scan-fix``), reset from X on the patched RTL (``make xcheck-fix``),
