@@ -87,12 +87,12 @@ and ``record`` had no row; the rows were then written by two ``--only ...
 ============================  ============  ============
 figure                        ECO (run 32)  fix (run 34)
 ============================  ============  ============
-setup at SS                   +44.2 ps     +44.1 ps
-hold at FF                    +6.3 ps      +6.3 ps
-worst data transition at SS   112.7 ps     112.6 ps
-IR drop                       1.19%        1.19%
-power (TT, workload)          163.0 mW     163.0 mW
-wire length                   643,543 um   644,427 um
+setup at SS                   +44.2 ps      +44.1 ps
+hold at FF                    +6.3 ps       +6.3 ps
+worst data transition at SS   112.7 ps      112.6 ps
+IR drop                       1.19%         1.19%
+power (TT, workload)          163.0 mW      163.0 mW
+wire length                   643,543 um    644,427 um
 ============================  ============  ============
 
 Own checks on the fix layout, all passing: scan shift through the 20 chains
