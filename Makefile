@@ -127,6 +127,7 @@ include sim/sim.mk
 include tools/sta.mk
 include checks/checks.mk
 include checks/spare.mk
+include checks/area.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
