@@ -18,11 +18,20 @@ proc snapshot {label} {
   incr ::step_count
 }
 
+# TRIAL_OPTIONS go to the stage's first timing-driven placement, the trial that finds
+# the spare units' centres, to try it with other settings.
+set trial_options [expr {[info exists ::env(TRIAL_OPTIONS)] ? $::env(TRIAL_OPTIONS) : ""}]
+set trial_seen 0
+
 foreach command {global_placement buffer_ports repair_design repair_timing detailed_placement
                  clock_tree_synthesis global_route repair_routed_timing detailed_route filler_placement write_db} {
   rename $command ::snapshot_original_$command
   proc $command {args} [string map [list COMMAND $command] {
     if {$::step_count == 0} { snapshot start }
+    if {"COMMAND" eq "global_placement" && "-timing_driven" in $args && !$::trial_seen} {
+      set ::trial_seen 1
+      lappend args {*}$::trial_options
+    }
     set result [uplevel 1 [list ::snapshot_original_COMMAND {*}$args]]
     if {"COMMAND" eq "write_db"} {
       snapshot "write_db [file rootname [file tail [lindex $args end]]]"

@@ -434,6 +434,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,982
      - ``028-release-1-2.rst``
 
+   * - 36
+     - 75bbb5d
+     - both levels, release 1.2 layouts
+     - area baseline: cell classes, repair buffers by step, cause and net, buffer trial, hold classes; no layout rebuilt
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4,608 / 7,973
+     - ``029-area-baseline.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
