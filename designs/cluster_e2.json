@@ -1,0 +1,90 @@
+{
+  "top": "lma_cluster",
+  "files": [
+    "build/e2/rtl/lma_pkg.sv",
+    "build/e2/rtl/lma_h3_pkg.sv",
+    "build/e2/rtl/lma_clock_gate.sv",
+    "build/e2/rtl/lma_sram_256x64.sv",
+    "build/e2/rtl/lma_sram_256x128.sv",
+    "build/e2/rtl/lma_lane_input.sv",
+    "build/e2/rtl/lma_lane_window.sv",
+    "build/e2/rtl/lma_lane_hash.sv",
+    "build/e2/rtl/lma_lane_steer.sv",
+    "build/e2/rtl/lma_lane_queue.sv",
+    "build/e2/rtl/lma_lane_bank.sv",
+    "build/e2/rtl/lma_lane_scoreboard.sv",
+    "build/e2/rtl/lma_lane_output.sv",
+    "build/e2/rtl/lma_lane.sv",
+    "build/e2/rtl/lma_cluster_reset.sv",
+    "build/e2/rtl/lma_cluster_input.sv",
+    "build/e2/rtl/lma_cluster_distributor.sv",
+    "build/e2/rtl/lma_cluster_unpack.sv",
+    "build/e2/rtl/lma_cluster_config.sv",
+    "build/e2/rtl/lma_cluster_candidate.sv",
+    "build/e2/rtl/lma_cluster_arbiter.sv",
+    "build/e2/rtl/lma_cluster_verify.sv",
+    "build/e2/rtl/lma_cluster_report.sv",
+    "build/e2/rtl/lma_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lma_cluster_tb",
+    "files": [
+      "tb/lma_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=backpressure +seed=2",
+      "+test=reset_mid",
+      "+test=reset_random +seed=5",
+      "+test=reset_beat",
+      "+test=gap16+multimatch+duplicate",
+      "+test=segments+tail",
+      "+test=zeros",
+      "+test=contiguous+dense",
+      "+test=barrier",
+      "+test=window_tail+window_lead+window_barrier+window_split+reset_straddle+overrun"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lma_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "lma_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lma_cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
