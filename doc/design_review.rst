@@ -143,7 +143,7 @@ runs are in ``runs/``.
      - A fix that needs a register fails. A spare flop hung on the nearest leaf net is a new sink that the frozen tree refuses, near the verify compare most leaves are gated, and a plain DFF loses full scan.
      - serious
      - Spare flops are tree sinks and chain members from the start, so a fix rewires only D and Q. A register behind a clock gate in the RTL gets a hold multiplexer on D from spare gates.
-     - not yet run: release 1.2's metal-only change needs no register, and no trial on a copy was made. The spare-reach check shows every spare flop on the free-running clock and in a chain
+     - run 36, a trial on a copy of the ECO revision that is not shipped: one new register on the free-running clock (the report FIFO's ``stage_drop`` one cycle late) made with grid module g25's flop and inverter, only D and QN rewired; sign-off's frozen check keeps the clock tree and placement with 0 changes, its equiv proves the spare flop against the patched RTL's register, paired by behaviour, and scan shift passes through all 20 chains. A register behind a clock gate (the hold multiplexer) was not tried. The spare-reach check shows every spare flop on the free-running clock and in a chain
    * - E3
      - Weak spares cannot drive the reach. A NOR2xp33 on 25 um of route rises in about 168 ps at SS, over the ECO revision's 120 ps, and a metal-only change cannot resize or buffer it.
      - serious

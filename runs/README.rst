@@ -434,6 +434,18 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 7,982
      - ``028-release-1-2.rst``
 
+   * - 36
+     - 41b78a2
+     - cluster, E2 trial
+     - one register added in metal on spare module g25's flop and inverter, on a copy of the ECO revision (not shipped); frozen, equiv and timing pass (PARTIAL), scan shift through 20 chains
+     - +43.6
+     - 0
+     - +6.3
+     - --
+     - 0 (router)
+     - 7,982
+     - ``030-e2-spare-flop-trial.rst``
+
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
 deck found 699 markers beyond the stock rules on 274 of 1,368 windows. Runs 2, 4 and 5 stop at global route, so
