@@ -102,7 +102,7 @@ foreach term [$block getBTerms] {
   }
 }
 foreach net $chain_end_nets { $net setDoNotTouch 1 }
-global_placement -skip_initial_place -timing_driven -density 0.45
+global_placement -skip_initial_place -timing_driven -density 0.45 -keep_resize_below_overflow 0
 foreach net $chain_end_nets { $net setDoNotTouch 0 }
 set unit_centres [spare_unit_centres {arbiter u_arbiter. verify u_verify. report u_report. config u_config.} 23.5]
 spare_restore $first_placement
@@ -117,7 +117,8 @@ write_db $out_dir/3_1_place_gp.odb
 write_def $out_dir/3_1_place_gp.def
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -skip_initial_place -timing_driven -density 0.45
+# The placer only weights nets, and keeps none of its own repair, as in the lane.
+global_placement -skip_initial_place -timing_driven -density 0.45 -keep_resize_below_overflow 0
 
 # REPAIR
 estimate_parasitics -placement

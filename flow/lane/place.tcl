@@ -16,7 +16,7 @@ global_placement -density 0.60
 # placement before the modules are fixed.
 source [file join [file dirname [info script]] .. spares.tcl]
 set first_placement [spare_positions]
-global_placement -skip_initial_place -timing_driven -density 0.60
+global_placement -skip_initial_place -timing_driven -density 0.60 -keep_resize_below_overflow 0
 set unit_centres [spare_unit_centres {steer u_steer. scoreboard u_scoreboard. queue0 gen_bank[0].u_queue. queue1 gen_bank[1].u_queue. queue2 gen_bank[2].u_queue. queue3 gen_bank[3].u_queue. queue4 gen_bank[4].u_queue. queue5 gen_bank[5].u_queue. queue6 gen_bank[6].u_queue. queue7 gen_bank[7].u_queue.} 23.5]
 spare_restore $first_placement
 spare_units $unit_centres
@@ -28,7 +28,10 @@ write_db $out_dir/3_1_place_gp.odb
 write_def $out_dir/3_1_place_gp.def
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -skip_initial_place -timing_driven -density 0.60
+# The placer's own repair buffers the nets of a half-spread placement and keeps those
+# buffers (4,600 in release 1.2, three times what repair_design adds on the final
+# placement), so it only weights nets here and the repairs below buffer.
+global_placement -skip_initial_place -timing_driven -density 0.60 -keep_resize_below_overflow 0
 
 # REPAIR
 estimate_parasitics -placement
