@@ -107,6 +107,11 @@ detailed_placement
 estimate_parasitics -placement
 report_insertion tree
 
+# SCAN CHAINS BY CLOCK LEAF
+source [file join [file dirname [info script]] .. scan_leaves.tcl]
+source [file join [file dirname [info script]] .. scan_trace.tcl]
+estimate_parasitics -placement
+
 # PORT BUDGETS
 # The SDC counts its port budgets from the registers' mean clock arrival once the tree
 # stands, so it is read again.
