@@ -126,6 +126,40 @@ detailed_placement
 estimate_parasitics -placement
 report_sinks taps
 
+# LANE CLOCK DELAY
+# The lanes' candidate and result registers launch straight into the spine's entry
+# registers, which the deeper spine tree clocks later, so those paths took most of the
+# spine's hold cells. Each lane's clock pin gets drivers of its own until it lands at
+# least 15 ps later at FF: two BUFx12f, about 19 ps at FF and 32 ps at SS. The setup of
+# these paths had over 70 ps at SS, and a third driver (29 ps at FF) took the flat skew
+# at SS from 63 to 78 ps for 360 fewer hold cells.
+set lane_delay 15
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lma_lane"} continue
+  set name [$inst getName]
+  set before [clock_arrival [get_pins $name/clk] fast]
+  set before_slow [clock_arrival [get_pins $name/clk] slow]
+  set added 0
+  while {[clock_arrival [get_pins $name/clk] fast] - $before < $lane_delay && $added < 6} {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    insert_buffer -net [[$pin getNet] getName] -load_pins [list $name/clk] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name lane_clkbuf_${name}_$added -net_name lane_clk_${name}_$added
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "lane clock: %s %d drivers, %+.1f ps at FF, %+.1f ps at SS" $name $added \
+    [expr {[clock_arrival [get_pins $name/clk] fast] - $before}] [expr {[clock_arrival [get_pins $name/clk] slow] - $before_slow}]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_sinks lane_delay
+
+# SCAN CHAINS BY CLOCK LEAF
+source [file join [file dirname [info script]] .. scan_leaves.tcl]
+estimate_parasitics -placement
+
 # PORT BUDGETS
 # The SDC counts its port budgets from the registers' mean clock arrival once the tree
 # stands, so it is read again.
