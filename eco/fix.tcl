@@ -37,15 +37,17 @@ foreach inst [$block getInsts] {
 # the valid bit cleared when the length field (bits 16w+14 to 16w+11) is under 3:
 #   x = NOR2(l3, l2), y = NAND2(l1, l0), w = AOI22(x, y, valid_n, 1), valid_n' = INV(w)
 # where valid_n is the flop's QN side and l3 to l0 are the length bits at true polarity.
-set compare_pins {
-  0 0 _29435_ D
-  0 1 _29816_ D
-  0 2 _30036_ A
-  0 3 _30325_ A
-  1 0 _30393_ A
-  1 1 _30652_ A
-  1 2 _30893_ E
-  1 3 _31120_ A
+# Setup repair may swap a gate's equivalent inputs, so each gate's pin is the one
+# that the valid bit reaches.
+set compare_gates {
+  0 0 _29435_
+  0 1 _29816_
+  0 2 _30036_
+  0 3 _30325_
+  1 0 _30393_
+  1 1 _30652_
+  1 2 _30893_
+  1 3 _31120_
 }
 
 # Nets reached from a net through buffers, each with its polarity from the start.
@@ -198,16 +200,24 @@ set touched {}
 set added_loads {}
 set held {}
 set changes {}
-foreach {half way gate pin} $compare_pins {
+foreach {half way gate} $compare_gates {
   set base [expr {16 * $way}]
   set valid_flop "u_verify.gen_half\[$half\].meta_held\[[expr {$base + 15}]\]\$_DFF_P_"
   set load [$block findInst $gate]
   if {$load eq "NULL"} { error "fix: no compare gate $gate" }
-  set load_term [$load findITerm $pin]
-  set valid_net [$load_term getNet]
-  if {[lsearch -exact [buffer_tree [flop_output $valid_flop]] $valid_net] < 0} {
-    error "fix: $gate/$pin is not on the buffer tree of $valid_flop"
+  set valid_tree [buffer_tree [flop_output $valid_flop]]
+  set found {}
+  foreach iterm [$load getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $valid_tree [$iterm getNet]] >= 0} {
+      lappend found $iterm
+    }
   }
+  if {[llength $found] != 1} {
+    error "fix: $gate has [llength $found] inputs on the buffer tree of $valid_flop"
+  }
+  set load_term [lindex $found 0]
+  set pin [[$load_term getMTerm] getName]
+  set valid_net [$load_term getNet]
   lassign [centre $load] x y
 
   set roots [list [flop_output $valid_flop] 0]
