@@ -149,8 +149,8 @@ def main():
     parser.add_argument("--lane-ir", required=True, help="glob of the lane's sign-off report.json")
     parser.add_argument("--cluster-ir", required=True, help="glob of the cluster's sign-off report.json")
     parser.add_argument("--flat", nargs="*", default=[], help="flat timing summaries")
-    parser.add_argument("--util-low", type=float, default=45.0)
-    parser.add_argument("--util-high", type=float, default=56.0)
+    parser.add_argument("--util-low", type=float, default=51.0)
+    parser.add_argument("--util-high", type=float, default=55.0)
     args = parser.parse_args()
 
     table = Table()

@@ -245,7 +245,14 @@ on the routed database. Scan flops are counted at their own size, and 15% is
 allowed for repair, hold cells and the tree. With an aspect of 1.5:1 this
 gives a core of 169.78 x 113.40 um and a die of 171.94 x 115.56 um (19,869
 um2), wider than the bank row of four pairs (4 x (2 x 16.72 + 6) = 157.8 um).
-The routed lane sits at 52.7%. The outline is frozen with the RTL.
+The outline is frozen with the RTL, so the routed figure moves only with what
+repair, hold fixing and the tree add: 53.1% in release 1.2 and 52.5% in release
+1.3. The targets check accepts 51 to 55% on the routed lane. Two points either
+way are about 385 um2, or 9% of the lane's standard-cell area, which is more than
+any ECO revision has added and less than the 15% allowance. A
+routed lane outside that band means the 15% allowance no longer describes the
+layout, and the outline is derived again at 53% and 1.5:1, with the cluster's
+outline following it.
 
 The cluster's die follows from the lanes and the spine: two lanes and the
 10.8 um channel give 356.89 um of width, and two lanes and the spine give
@@ -340,7 +347,7 @@ the core area, on the routed database.
 Lane
 ~~~~
 
-The lane targets 53% utilization at about 1.5:1 (177.93 x 118.80 um of core). The long south edge faces the
+The lane targets 53% utilization at about 1.5:1 (169.78 x 113.40 um of core). The long south edge faces the
 spine and carries every port. The eight banks sit along the north edge as four
 mirrored pairs, each pair's pin edges facing a shared channel of about 6 um
 that holds no cells. The macros obstruct M1 to M4 only, so routes leave their
