@@ -88,6 +88,9 @@ include eco/fix_sources.mk
 # FIX REVISION
 include eco/fix.mk
 
+# REVIEW ROW E2 TRIAL (not part of the release)
+include eco/e2.mk
+
 cells-cluster: synth-cluster
 	python3 flow/cell_report.py $(CLUSTER_NETLIST)
 
