@@ -146,7 +146,7 @@ SIGNOFF_LANE_RUNS = lane:lane-final:6 lane_eco:lane-eco:6
 SIGNOFF_CLUSTER_RUNS = cluster:cluster-full:4 cluster_eco:cluster-eco:4 cluster_fix:cluster-fix:4
 SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
-  equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad scan-eco \
+  equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad scan-leaves-bad scan-eco \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
   test-model-fix bench-fix bench-fix-bad xcheck-fix equiv-fix equiv-fix-find fix-touch fix-report \
   flat-timing-fix targets-fix scan-fix \

@@ -17,7 +17,7 @@ CHECK_SDC_SUFFIX =
 FLAT_SESSIONS = func_slow func_typical func_fast shift_slow shift_fast
 ECO_SESSIONS = func_slow func_fast shift_fast
 
-.PHONY: flat-timing flat-timing-bad targets targets-bad eco-projection eco-projection-bad placed-cells hold-classes
+.PHONY: flat-timing flat-timing-bad targets targets-bad eco-projection eco-projection-bad placed-cells hold-classes scan-leaves-bad
 
 # $(call lane_session,MODE,CORNER,EXTRA SDC): the lane alone with its own SDC.
 # $(call flat_session,MODE,CORNER,CLUSTER SDC): the cluster with every lane linked flat.
@@ -161,3 +161,11 @@ hold-classes:
 	  $(call layout,checks/hold_classes.tcl) > $(HOLD_DIR)/cluster.log 2>&1 || { tail -20 $(HOLD_DIR)/cluster.log; exit 1; }
 	@for level in lane cluster; do echo "== $$level"; sed -n '/^class /,/^total /p' $(HOLD_DIR)/$$level.log; \
 	  grep -h '^scan links\|^hold classes' $(HOLD_DIR)/$$level.log; done
+
+# SCAN RESTITCH
+# The lane's tree database with a chain broken halfway must stop the restitch.
+scan-leaves-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	FLOW_HOME=$(FLOW_HOME) DATABASE=$(LANE_DIR)/4_cts.odb SDC=constraints/lma_lane_func.sdc \
+	  $(call layout,checks/scan_leaves_bad.tcl) > $(CHECKS_DIR)/bad/scan_leaves.log 2>&1 || { tail -5 $(CHECKS_DIR)/bad/scan_leaves.log; exit 1; }
+	@grep '^scan leaves bad: refused' $(CHECKS_DIR)/bad/scan_leaves.log
