@@ -163,9 +163,11 @@ hold-classes:
 	  grep -h '^scan links\|^hold classes' $(HOLD_DIR)/$$level.log; done
 
 # SCAN RESTITCH
-# The lane's tree database with a chain broken halfway must stop the restitch.
+# The lane's tree database with a chain broken halfway must stop the restitch, and a
+# functional input moved to another flop must fail its source check.
 scan-leaves-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	FLOW_HOME=$(FLOW_HOME) DATABASE=$(LANE_DIR)/4_cts.odb SDC=constraints/lma_lane_func.sdc \
 	  $(call layout,checks/scan_leaves_bad.tcl) > $(CHECKS_DIR)/bad/scan_leaves.log 2>&1 || { tail -5 $(CHECKS_DIR)/bad/scan_leaves.log; exit 1; }
 	@grep '^scan leaves bad: refused' $(CHECKS_DIR)/bad/scan_leaves.log
+	@grep '^scan leaves bad: moved source refused' $(CHECKS_DIR)/bad/scan_leaves.log

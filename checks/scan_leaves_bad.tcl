@@ -18,3 +18,22 @@ if {![catch {source [file join [file dirname [info script]] .. flow scan_leaves.
   error "scan leaves bad: a chain broken at [$flop getName] was restitched"
 }
 puts "scan leaves bad: refused as it must ($message)"
+
+# MOVED SOURCE
+# A functional input moved to another flop's output must fail the source check that
+# guards the restitch.
+set before [leaf_sources]
+set moved ""
+foreach inst [$block getInsts] {
+  if {[string match AND2* [[$inst getMaster] getName]]} {
+    set moved [$inst findITerm A]
+    break
+  }
+}
+set other [lindex $flops 0]
+$moved disconnect
+$moved connect [[[$block findInst $other] findITerm QN] getNet]
+if {![catch {leaf_check_sources $before [leaf_sources]} message]} {
+  error "scan leaves bad: [[$moved getInst] getName]/A moved to $other passed the source check"
+}
+puts "scan leaves bad: moved source refused as it must ($message)"

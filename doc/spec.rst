@@ -323,6 +323,16 @@ At a lane boundary the spine's capture registers are clocked no later than the
 lane's port registers, and the reverse for ``in_``, so hold there does not grow
 with skew. Clock transition is at most 70 ps.
 
+The tree builder balances each lane's clock pin against the spine's registers
+with the latency of the lane's view, which left the spine's entry registers
+capturing about 15 ps after the lanes' candidate registers launched at FF, and
+those paths took 1,612 hold cells. Each lane's clock pin therefore gets two
+BUFx12f drivers of its own after the tree, which land it about 19 ps later at
+FF and 32 ps later at SS. The lane-to-spine paths had 78.5 ps of setup at SS
+before the change. A third driver (29 ps at FF) took the flat skew at SS from
+63 to 78 ps on the placement estimate for 360 fewer hold cells, and was not
+used.
+
 The macros need 55 ps of hold after derating at every corner, and tree delay
 at FF is about half that at SS. We allow an early SRAM tap of at most 30 ps at
 SS, counted in the skew, and hold cells on the SRAM inputs for the rest,
@@ -371,6 +381,18 @@ registers and the westbound candidate wires. The input stream and scan inputs
 are on the west edge, reports and scan outputs on the east edge. Routing is M1
 to M7, with M8 and M9 for power only.
 
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Timing-driven placement only weights nets. Its own repair buffers the nets of
+a half-spread placement, and the placer kept those buffers: in release 1.2 they
+were 3,363 of the lane's 4,415 repair buffers and 6,888 of the spine's 9,281
+(run 36). The repairs after placement now buffer on the final placement. In the
+lane that takes about 2,000 buffers where the placer had left about 3,400, and
+in the spine about as many as before. Slew is repaired to about 130 ps after
+the tree, under the 160 ps limit, so that the ECO revision's 120 ps costs few
+changes, and hold is repaired with 6 ps over the uncertainty at both corners.
+
 Scan
 ----
 
@@ -405,6 +427,18 @@ west to east instead, as the lane's are, the westmost chain ended 415 um from
 (run 29). The stitch stops the flow when a lane's chain end does not drive its
 port straight, since a cell on the way would leave that chain out of the
 balance.
+
+The order within each stretch of own flops is set again once the clock tree
+stands, because a walk by place alone crosses from one leaf buffer's flops to
+another's at nearly every band turn, and a link whose capture leaf runs late of
+its launch leaf needs hold cells. Each stretch keeps its flops and its two ends,
+so lengths, ports and tails stay as above, and visits each leaf's flops in one
+run. The leaves follow each other by their flops' mean place in the first walk,
+and of the next two the one with the earlier clock at FF comes first, so that
+more links between leaves launch late and capture early. The restitch traces
+every stretch again and stops the flow if one lost or gained a flop. On release
+1.3 the leaf changes along the chains fell from 3,697 to 304 in the lane and
+from 9,464 to 1,632 in the cluster.
 
 On the netlists of release 1.1, spare flops included, the lane chains hold
 1,437 or 1,438 flops and the cluster 13,098 flops of its own.
@@ -512,7 +546,8 @@ floorplan gives these units no region, so the modules are placed after the
 first global placement, where the scan stitch already stops, and fixed before
 timing-driven placement. Timing-driven placement moved some units by 20 to
 30 um, so the places come from a trial timing-driven placement that is undone
-before the modules are fixed. A unit's module goes to the register position
+before the modules are fixed. The trial keeps none of the placer's own repair,
+so it leaves the netlist as it found it. A unit's module goes to the register position
 whose reach takes in the most of the unit's registers. For a compact unit that
 is its centre. The verify compare and the configuration decoder lie in two
 groups on either side of the table, and their centroid lies over the SRAMs.

@@ -14,28 +14,50 @@ proc leaf_is_buffer {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# The next chain element behind a net, and the load pin on the net that leads to it.
+# The next chain element behind a net, with the pins that lead to it from the net.
 proc leaf_next {net} {
   set found {}
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found [list end $bterm $bterm] }
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list end $bterm [list $bterm]] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {[$inst isBlock]} {
-      if {[string match scan_in* $pin]} { lappend found [list end $iterm $iterm] }
+      if {[string match scan_in* $pin]} { lappend found [list end $iterm [list $iterm]] }
     } elseif {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-      lappend found [list flop $inst $iterm]
+      lappend found [list flop $inst [list $iterm]]
     } elseif {[leaf_is_buffer $inst]} {
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach item [leaf_next [$output getNet]] { lappend found [list [lindex $item 0] [lindex $item 1] $iterm] }
+        foreach item [leaf_next [$output getNet]] {
+          lappend found [list [lindex $item 0] [lindex $item 1] [linsert [lindex $item 2] 0 $iterm]]
+        }
       }
     }
   }
   return $found
+}
+
+# A buffer on the way to a chain end may also drive the last flop's functional loads,
+# so the end is moved at the first pin below which the way serves the end alone.
+proc leaf_end_pin {path} {
+  for {set index 0} {$index < [llength $path]} {incr index} {
+    set alone 1
+    foreach pin [lrange $path [expr {$index + 1}] end] {
+      set net [$pin getNet]
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads != 1} {
+        set alone 0
+        break
+      }
+    }
+    if {$alone} { return [lindex $path $index] }
+  }
 }
 
 # A load that the restitch leaves behind can leave a buffer that drives nothing.
@@ -52,6 +74,50 @@ proc leaf_prune {net} {
   odb::dbNet_destroy $net
   odb::dbInst_destroy $inst
   if {$input ne "NULL"} { leaf_prune $input }
+}
+
+# The first cell other than a buffer that drives a net, seen through buffers.
+proc leaf_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "port" }
+    set inst [$driver getInst]
+    if {![leaf_is_buffer $inst]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Every input and output port that is not a scan input or a chain end, with its source.
+proc leaf_sources {} {
+  set block [ord::get_db_block]
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[leaf_is_buffer $inst]} continue
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* $master]} continue
+      if {[$inst isBlock] && [string match scan_in* $pin]} continue
+      dict set sources [$inst getName]/$pin [leaf_source [$iterm getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    dict set sources [$bterm getName] [leaf_source [$bterm getNet]]
+  }
+  return $sources
+}
+
+proc leaf_check_sources {before after} {
+  if {[dict size $after] != [dict size $before]} { error "scan leaves: inputs gained or lost" }
+  dict for {pin source} $before {
+    if {[dict get $after $pin] ne $source} { error "scan leaves: $pin was driven from $source, now from [dict get $after $pin]" }
+  }
 }
 
 # STRETCHES
@@ -76,9 +142,9 @@ proc leaf_stretches {starts} {
     while {$end eq ""} {
       set next [leaf_next $net]
       if {[llength $next] != 1} { error "scan leaves: [llength $next] chain elements behind [$net getName]" }
-      lassign [lindex $next 0] kind object sink
+      lassign [lindex $next 0] kind object path
       if {$kind eq "end"} {
-        set end $sink
+        set end $path
       } else {
         lappend flops $object
         set net [[$object findITerm QN] getNet]
@@ -91,14 +157,17 @@ proc leaf_stretches {starts} {
 }
 set stretches [leaf_stretches $starts]
 
+set sources_before [leaf_sources]
+
 # ORDER AND STITCH
 set links 0
 set crossings_before 0
 set crossings_after 0
 foreach stretch $stretches {
-  lassign $stretch flops end
+  lassign $stretch flops end_path
   set start_net [[[lindex $flops 0] findITerm SI] getNet]
-  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  set end [leaf_end_pin $end_path]
+  set end_net [$end getNet]
 
   set leaves [dict create]
   set index 0
@@ -144,7 +213,7 @@ foreach stretch $stretches {
     $pin disconnect
   }
   $end disconnect
-  lappend old_nets [$last_net getName]
+  lappend old_nets [$end_net getName]
 
   set net $start_net
   foreach flop $walk {
@@ -162,7 +231,9 @@ puts [format "scan leaves: %d stretches, %d flops, leaf changes along the chains
   [llength $stretches] $links $crossings_before $crossings_after]
 
 # CHECK
-# Every stretch is traced again and must hold the same flops between the same ends.
+# Every stretch is traced again and must hold the same flops between the same ends,
+# and every other input must see the same source as before.
+leaf_check_sources $sources_before [leaf_sources]
 set again [leaf_stretches $starts]
 if {[llength $again] != [llength $stretches]} { error "scan leaves: [llength $again] stretches after the restitch" }
 foreach before $stretches after $again {
