@@ -45,7 +45,7 @@ place-cluster: floorplan-cluster
 
 cts-cluster: place-cluster
 	$(REDO) --log $(CLUSTER_DIR)/cts.log --tag '$(PNR_VERSION)' $(CLUSTER_DIR)/cts.stamp $(CLUSTER_DIR)/4_cts.odb $(CLUSTER_DIR)/4_cts.def \
-	  -- $(CLUSTER_DIR)/3_place.odb $(CLUSTER_STAGE_LOAD) flow/cluster/cts.tcl $(CLUSTER_SDC) \
+	  -- $(CLUSTER_DIR)/3_place.odb $(CLUSTER_STAGE_LOAD) flow/cluster/cts.tcl flow/scan_leaves.tcl $(CLUSTER_SDC) \
 	  -- $(CLUSTER_STAGE_ENV) DATABASE=$(CLUSTER_DIR)/3_place.odb $(call layout,flow/cluster/cts.tcl)
 
 route-cluster: cts-cluster

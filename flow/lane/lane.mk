@@ -18,7 +18,7 @@ LANE_GDS_CELLS = $(foreach flavour,L R SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(
 
 cts-lane: place-lane
 	$(REDO) --log $(LANE_DIR)/cts.log --tag '$(PNR_VERSION)' $(LANE_DIR)/cts.stamp $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def \
-	  -- $(LANE_DIR)/3_place.odb $(LANE_STAGE_LOAD) flow/lane/cts.tcl $(LANE_SDC) \
+	  -- $(LANE_DIR)/3_place.odb $(LANE_STAGE_LOAD) flow/lane/cts.tcl flow/scan_leaves.tcl flow/scan_trace.tcl $(LANE_SDC) \
 	  -- $(LANE_ENV) DATABASE=$(LANE_DIR)/3_place.odb $(call layout,flow/lane/cts.tcl)
 
 route-lane: cts-lane
