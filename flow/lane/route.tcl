@@ -19,10 +19,13 @@ estimate_parasitics -global_routing
 report_stage grt
 
 # REPAIR
-# The same margins as after the tree, on the global routes.
+# The same margins as after the tree, on the global routes. Setup repair changes only
+# the cells of paths that miss: its full pass, which sizes and buffers every path
+# together, once added 1,057 buffers to the lane for 2 ps at a worst slack of 13.5 ps,
+# and sign-off reads the lane about 25 ps better than this estimate.
 global_route -start_incremental
 repair_design -slew_margin 19
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -few_cells
 repair_timing -hold -hold_margin 6 -max_buffer_percent 15
 detailed_placement
 check_placement -verbose
