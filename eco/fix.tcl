@@ -35,8 +35,11 @@ foreach inst [$block getInsts] {
 # (meta_held bit 16w+15) at one compare gate, the pin below; the metadata read-back
 # takes the same flop through other gates and is left alone. The gate pin now gets
 # the valid bit cleared when the length field (bits 16w+14 to 16w+11) is under 3:
-#   x = NOR2(l3, l2), y = NAND2(l1, l0), w = AOI22(x, y, valid_n, 1), valid_n' = INV(w)
-# where valid_n is the flop's QN side and l3 to l0 are the length bits at true polarity.
+#   p = NAND2(l3_n, l2_n), q = NOR2(l1_n, l0_n), v = INV(valid_n),
+#   valid_n' = OAI22(p, q, v, 0)
+# where every input is at its flop's QN polarity (the _n names). Release 1.2 took the
+# length bits at true polarity, which the release 1.3 layout has only on a few loaded
+# INVx1 branches, and those taps broke the transition limit.
 # Setup repair may swap a gate's equivalent inputs, so each gate's pin is the one
 # that the valid bit reaches.
 set compare_gates {
@@ -86,31 +89,50 @@ proc centre {inst} {
 # The net of a buffer tree at a given polarity that comes nearest to a point, as the
 # distance from the point to the nearest cell on the net, with the net. Nets that a
 # hold cell drives are passed over, since its weak output would carry the new wire.
+# Nets with a strong driver and under 60 ps of slew at SS come first, then nets with a
+# strong driver, then any: on the release 1.3 layout a tap on a loaded INVx1 reached
+# 331 ps, and taps on flop outputs broke the limit too.
+proc driver_slew {net} {
+  global driver_slews
+  set name [$net getName]
+  if {![info exists driver_slews($name)]} {
+    set output [$net getFirstOutput]
+    set driver_slews($name) [clock_slew [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]] slow]
+  }
+  return $driver_slews($name)
+}
+
 proc nearest_net {root polarity x y} {
-  set best ""
-  set best_distance 0
-  foreach {net net_polarity} [buffer_tree $root] {
-    if {$net_polarity != $polarity} continue
-    if {[regexp {^HB} [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
-    foreach iterm [$net getITerms] {
-      lassign [centre [$iterm getInst]] cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+  foreach pass {fast strong any} {
+    set best ""
+    set best_distance 0
+    foreach {net net_polarity} [buffer_tree $root] {
+      if {$net_polarity != $polarity} continue
+      if {[regexp {^HB} [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+      set driver_master [[[$net getFirstOutput] getInst] getMaster]
+      set weak [regexp {^SDFH|x1_|xp[0-9]+_} [$driver_master getName]]
+      if {$pass eq "fast" && ([driver_slew $net] > 60.0 || $weak)} continue
+      if {$pass eq "strong" && $weak} continue
+      foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
+    if {$best ne ""} { return [list $best_distance $best] }
   }
-  if {$best eq ""} { error "fix: [$root getName] has no net at polarity $polarity" }
-  return [list $best_distance $best]
+  error "fix: [$root getName] has no net at polarity $polarity"
 }
 
 # SPARE MODULES
 # A module is the set of u_spare_<module>_<cell> instances, placed at the centre of its
-# AOI22. A way takes its AOI22 and inverter from one module and its NOR2 and NAND2 from
-# another or the same, the pair with the least wire to add: from the first to the
-# compare gate and the valid bit, from the second to the four length bits, and between
-# the two. Each distance is to the nearest cell of the net that is tapped.
+# AOI22. A way takes its four cells from one module, the one with the least wire to
+# add to the compare gate, the valid bit and the four length bits, each to the nearest
+# cell of the net that is tapped. Cells split over two modules left an x1 output
+# driving the wire between them, at up to 178 ps of transition.
 set modules [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^u_spare_([a-z0-9]+)_([a-z0-9]+)$} [$inst getName] -> module cell]} continue
@@ -136,7 +158,7 @@ proc best_modules {roots x y} {
   set input {}
   dict for {module cells} $modules {
     lassign [dict get $places $module] mx my
-    if {[free_cell $module aoi] ne "" && [free_cell $module {inv0 inv1}] ne ""} {
+    if {[free_cell $module oai] ne "" && [free_cell $module {inv0 inv1}] ne ""} {
       lassign [nearest_net [lindex $roots 0] 0 $mx $my] distance net
       lappend output [list $module [expr {abs($mx - $x) + abs($my - $y) + $distance}] $net]
     }
@@ -158,6 +180,7 @@ proc best_modules {roots x y} {
     foreach second $input {
       lassign $second second_module second_cost taps
       lassign [dict get $places $second_module] sx sy
+      if {$first_module ne $second_module} continue
       set cost [expr {$first_cost + $second_cost + abs($fx - $sx) + abs($fy - $sy)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $first_module $second_module [list $valid_tap {*}$taps]]
@@ -222,45 +245,45 @@ foreach {half way gate} $compare_gates {
 
   set roots [list [flop_output $valid_flop] 0]
   foreach bit {14 13 12 11} {
-    lappend roots [flop_output "u_verify.gen_half\[$half\].meta_held\[[expr {$base + $bit}]\]\$_DFF_P_"] 1
+    lappend roots [flop_output "u_verify.gen_half\[$half\].meta_held\[[expr {$base + $bit}]\]\$_DFF_P_"] 0
   }
   lassign [best_modules $roots $x $y] output_module input_module taps
   lassign $taps valid_tap l3 l2 l1 l0
-  set aoi [take_cell $output_module aoi]
+  set oai [take_cell $output_module oai]
   set inv [take_cell $output_module {inv0 inv1}]
-  set nor [take_cell $input_module {nor0 nor1}]
   set nand [take_cell $input_module {nand0 nand1}]
-  set high [[[dict get $modules $output_module tiehi] findITerm H] getNet]
+  set nor [take_cell $input_module {nor0 nor1}]
+  set low [[[dict get $modules $output_module tielo] findITerm L] getNet]
   set module $output_module/$input_module
 
   set prefix fix_h${half}_w${way}
-  set x_net [odb::dbNet_create $block ${prefix}_upper_clear]
-  set y_net [odb::dbNet_create $block ${prefix}_lower_not_three]
-  set w_net [odb::dbNet_create $block ${prefix}_valid]
+  set p_net [odb::dbNet_create $block ${prefix}_upper_set]
+  set q_net [odb::dbNet_create $block ${prefix}_lower_three]
+  set v_net [odb::dbNet_create $block ${prefix}_valid]
   set out_net [odb::dbNet_create $block ${prefix}_valid_n]
-  foreach net [list $x_net $y_net $w_net $out_net] { $net setSigType SIGNAL }
+  foreach net [list $p_net $q_net $v_net $out_net] { $net setSigType SIGNAL }
 
-  lappend added_loads [$nor getName]/A [$nor getName]/B [$nand getName]/A [$nand getName]/B [$aoi getName]/B1
-  connect $nor A $l3
-  connect $nor B $l2
-  connect $nor Y $x_net
-  connect $nand A $l1
-  connect $nand B $l0
-  connect $nand Y $y_net
-  connect $aoi A1 $x_net
-  connect $aoi A2 $y_net
-  connect $aoi B1 $valid_tap
-  connect $aoi B2 $high
-  connect $aoi Y $w_net
-  connect $inv A $w_net
-  connect $inv Y $out_net
+  lappend added_loads [$nand getName]/A [$nand getName]/B [$nor getName]/A [$nor getName]/B [$inv getName]/A
+  connect $nand A $l3
+  connect $nand B $l2
+  connect $nand Y $p_net
+  connect $nor A $l1
+  connect $nor B $l0
+  connect $nor Y $q_net
+  connect $inv A $valid_tap
+  connect $inv Y $v_net
+  connect $oai A1 $p_net
+  connect $oai A2 $q_net
+  connect $oai B1 $v_net
+  connect $oai B2 $low
+  connect $oai Y $out_net
   $load_term disconnect
   $load_term connect $out_net
 
   lappend touched $valid_net
   lappend changes [list $half $way $module $gate/$pin [$valid_net getName] [$out_net getName] \
     [lmap net [list $valid_tap $l3 $l2 $l1 $l0] { $net getName }] \
-    [lmap inst [list $nor $nand $aoi $inv] { $inst getName }]]
+    [lmap inst [list $nand $nor $inv $oai] { $inst getName }]]
   puts "fix: half $half way $way: module $module, $gate/$pin from [$valid_net getName] to [$out_net getName]"
 }
 
@@ -375,7 +398,7 @@ if {$moved > 0 || [dict size $placed] != [llength [$block getInsts]]} {
 
 # CHANGE LIST
 set stream [open $out_dir/fix_changes.txt w]
-puts $stream "# half way module compare_pin old_net new_net {valid_tap l3 l2 l1 l0} {nor nand aoi inv}"
+puts $stream "# half way module compare_pin old_net new_net {valid_tap l3 l2 l1 l0} {nand nor inv oai}"
 foreach change $changes { puts $stream $change }
 foreach entry $buffered { puts $stream "buffer $entry" }
 puts $stream "# touched nets"

@@ -213,8 +213,8 @@ def main():
     out("-----------")
     out("")
     out("Each line gives the half, the way, the spare module, the compare pin, the net it")
-    out("left, the net it now takes, the taps (valid bit at QN polarity, then length bits 3")
-    out("to 0 at true polarity) and the spare cells used.")
+    out("left, the net it now takes, the taps (valid bit, then length bits 3 to 0, each at")
+    out("its flop's QN polarity) and the spare cells used.")
     out("")
     out("::")
     out("")
