@@ -130,9 +130,11 @@ proc nearest_net {root polarity x y} {
 # SPARE MODULES
 # A module is the set of u_spare_<module>_<cell> instances, placed at the centre of its
 # AOI22. A way takes its four cells from one module, the one with the least wire to
-# add to the compare gate, the valid bit and the four length bits, each to the nearest
-# cell of the net that is tapped. Cells split over two modules left an x1 output
-# driving the wire between them, at up to 178 ps of transition.
+# add to the valid bit and the four length bits, each to the nearest cell of the net
+# that is tapped, with the wire to the compare gate counted at a quarter. The taps hang
+# on weak flop outputs and short wires, and the module's own output, which a spare
+# buffer can take, drives the long wire. Cells split over two modules left an x1
+# output driving the wire between them, at up to 178 ps of transition.
 set modules [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^u_spare_([a-z0-9]+)_([a-z0-9]+)$} [$inst getName] -> module cell]} continue
@@ -160,7 +162,7 @@ proc best_modules {roots x y} {
     lassign [dict get $places $module] mx my
     if {[free_cell $module oai] ne "" && [free_cell $module {inv0 inv1}] ne ""} {
       lassign [nearest_net [lindex $roots 0] 0 $mx $my] distance net
-      lappend output [list $module [expr {abs($mx - $x) + abs($my - $y) + $distance}] $net]
+      lappend output [list $module [expr {0.25 * (abs($mx - $x) + abs($my - $y)) + $distance}] $net]
     }
     if {[free_cell $module {nor0 nor1}] ne "" && [free_cell $module {nand0 nand1}] ne ""} {
       set cost 0
