@@ -48,3 +48,42 @@ foreach lane [get_cells -filter "ref_name =~ lma_lane*" *] {
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+
+# PORT BUDGET REFERENCE
+# The budgets count from the mean clock arrival at the cluster's own registers, as the
+# cluster's sign-off times them with the lanes as views. Flat, the SDC's helper takes
+# the lanes' flops into the mean too, and since the lanes' clock pins have their own
+# drivers that reference lies about 20 ps later at SS. The SDC is read again with the
+# spine register nearest the spine's mean as the reference pin.
+proc flat_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+  expr {($early + $late) / 2.0}
+}
+if {[llength $lanes]} {
+  set spine {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match u_lane* [get_full_name $pin]] || [string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set time [flat_arrival $pin]
+    if {$time ne ""} { lappend spine [list [get_full_name $pin] $time] }
+  }
+  if {![llength $spine]} { error "flat: no spine register has a clock arrival" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $spine {lindex $item 1}]] / double([llength $spine])}]
+  set reference [lindex [lsort -real -index 1 [lmap item $spine {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0 0]
+  set pattern [string map {[ \\[ ] \\]} $reference]
+  puts [format "flat: port budgets from %s, spine mean %.1f ps over %d registers" $reference $mean [llength $spine]]
+  foreach sdc $::env(SDC) {
+    set stream [open $sdc]
+    set text [read $stream]
+    close $stream
+    set count [regsub -all {\[at_mean_arrival clk\]} $text "\[list -clock clk -reference_pin \[get_pins {$pattern}\]\]" text]
+    if {$count == 0} continue
+    set copy [file join [file dirname $sdc] .flat_[pid]_[file tail $sdc]]
+    set stream [open $copy w]
+    puts -nonewline $stream $text
+    close $stream
+    read_sdc $copy
+    file delete $copy
+  }
+  set_propagated_clock [all_clocks]
+}
