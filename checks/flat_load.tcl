@@ -72,18 +72,23 @@ if {[llength $lanes]} {
   set reference [lindex [lsort -real -index 1 [lmap item $spine {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0 0]
   set pattern [string map {[ \\[ ] \\]} $reference]
   puts [format "flat: port budgets from %s, spine mean %.1f ps over %d registers" $reference $mean [llength $spine]]
+  # Every file beside each mode's SDC is copied, since a mode's file sources others from
+  # its folder, and the helper's call is replaced in each.
+  set copies [file join /tmp flat_sdc_[pid]]
   foreach sdc $::env(SDC) {
-    set stream [open $sdc]
-    set text [read $stream]
-    close $stream
-    set count [regsub -all {\[at_mean_arrival clk\]} $text "\[list -clock clk -reference_pin \[get_pins {$pattern}\]\]" text]
-    if {$count == 0} continue
-    set copy [file join [file dirname $sdc] .flat_[pid]_[file tail $sdc]]
-    set stream [open $copy w]
-    puts -nonewline $stream $text
-    close $stream
-    read_sdc $copy
-    file delete $copy
+    file mkdir [file join $copies [llength [glob -nocomplain -directory $copies *]]]
+    set folder [lindex [lsort -dictionary [glob -directory $copies *]] end]
+    foreach path [glob [file join [file dirname $sdc] *.sdc]] {
+      set stream [open $path]
+      set text [read $stream]
+      close $stream
+      regsub -all {\[at_mean_arrival clk\]} $text "\[list -clock clk -reference_pin \[get_pins {$pattern}\]\]" text
+      set stream [open [file join $folder [file tail $path]] w]
+      puts -nonewline $stream $text
+      close $stream
+    }
+    read_sdc [file join $folder [file tail $sdc]]
   }
+  file delete -force $copies
   set_propagated_clock [all_clocks]
 }
