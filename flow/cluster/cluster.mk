@@ -26,7 +26,7 @@ CLUSTER_HANDOFF_VIEWS = $(CLUSTER_VIEWS_DIR)/lma_cluster.lef $(CLUSTER_VIEWS_DIR
 .PHONY: floorplan-cluster place-cluster cts-cluster route-cluster droute-cluster gds-cluster \
         picture-cluster picture-route-cluster signoff-cluster views-cluster
 
-floorplan-cluster: synth-cluster
+floorplan-cluster: synth-cluster views-lane
 	$(REDO) --log $(CLUSTER_DIR)/floorplan.log $(CLUSTER_DIR)/floorplan.stamp $(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.def \
 	  -- $(CLUSTER_NETLIST) $(CLUSTER_VIEWS) $(LOAD) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl \
 	     flow/scan_swap.tcl flow/spares.tcl flow/utilization.tcl $(CLUSTER_SDC) \
