@@ -379,7 +379,40 @@ if {[llength $slow] > 0} {
   }
   global_route -end_incremental
   set left [slow_nets $touched]
-  puts "fix: [llength $left] changed nets over 108 ps on the estimate after buffering"
+  puts "fix: [llength $left] changed nets over 108 ps on the estimate after buffering: [lmap net $left { $net getName }]"
+
+  # A register output that is still slow with the buffer on it drove its own loads
+  # near the limit already (SDFHx1 at 86 ps of four loads on the release 1.3 layout).
+  # Its buffer then takes the register's old loads too, so that the register drives the
+  # buffer alone. These registers had over 130 ps of setup slack on every such path.
+  set relieved {}
+  foreach net $left {
+    set index [lsearch -exact -index 0 $buffered [$net getName]]
+    if {$index < 0} continue
+    set buffer [$block findInst [lindex $buffered $index 1]]
+    set buffered_net [[$buffer findITerm Y] getNet]
+    set moved_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+      connect [$iterm getInst] [[$iterm getMTerm] getName] $buffered_net
+      incr moved_loads
+    }
+    lset buffered $index 2 [expr {[lindex $buffered $index 2] + $moved_loads}]
+    lappend relieved [$net getName]
+    puts "fix: [$net getName] gives its $moved_loads old loads to [$buffer getName]"
+  }
+  if {[llength $relieved] > 0} {
+    global_route -start_incremental
+    foreach object [lsort -unique $held] { $object setDoNotTouch 1 }
+    set touched [lsort -unique $touched]
+    foreach net $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set left [slow_nets $touched]
+    puts "fix: [llength $left] changed nets over 108 ps on the estimate after the old loads moved: [lmap net $left { $net getName }]"
+  }
 }
 
 detailed_route -output_drc $out_dir/fix_route_drc.rpt -verbose 1

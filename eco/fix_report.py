@@ -222,7 +222,9 @@ def main():
         out("   " + way)
     out("")
     out("Nets that the edit made too slow on the global route's estimate (over 108 ps), each")
-    out("with the spare buffer that now drives the loads the edit added:")
+    out("with the spare buffer that now drives the loads the edit added and the count of")
+    out("loads it drives; where a register output stayed slow with the buffer on it, the")
+    out("buffer also took the register's old loads, which the count includes:")
     out("")
     out("::")
     out("")
