@@ -591,19 +591,31 @@ The change is made in metal on the ECO revision's routed cluster
 the ECO lanes. Equivalence of the ECO netlist against the patched synthesis
 (``make equiv-fix-find``) fails on 98 points, all in the report stage's beat
 register (match and rule bits). Their cones meet each way's valid bit at one
-compare gate, which the script names. Each such gate input now takes::
+compare gate, which the script names (setup repair may swap a gate's equal
+inputs, so the pin is the one that the valid bit reaches). From release 1.3
+each such gate input takes::
 
-    valid_n' = INV(AOI22(NOR2(l3, l2), NAND2(l1, l0), valid_n, 1))
+    valid_n' = OAI22(NAND2(l3_n, l2_n), NOR2(l1_n, l0_n), INV(valid_n), 0)
 
-where ``valid_n`` is the valid flop's output side and ``l3`` to ``l0`` the
-length field at true polarity, each tapped where its buffer tree comes
-nearest. That is 4 spare gates a way, 32 in all. The AOI22 and inverter come
-from one module and the NOR2 and NAND2 from another or the same, the pair with
-the least wire to add, so that the four half-0 ways, whose compare gates sit
-within 5 um of each other, can share the NOR2 and NAND2 pairs of the nearest
-modules. A changed net whose transition passes 108 ps on the global route's
+where ``valid_n`` and ``l3_n`` to ``l0_n`` are the valid flop and the length
+field at their flops' QN polarity, each tapped where its buffer tree comes
+nearest, on a net with a strong driver and under 60 ps of slew at SS where one
+serves. That is 4 spare gates a way, 32 in all, from one module, the one with
+the least wire to add, where the wire from the module to the compare gate counts
+at a quarter: the taps, which hang on weak flop outputs, then get the short wires,
+and the module's output, which a spare buffer can take, drives the long one.
+Release 1.2 used
+``INV(AOI22(NOR2(l3, l2), NAND2(l1, l0), valid_n, 1))`` with the length at
+true polarity and the gates split over two modules. On the leaner release 1.3
+layout the true-polarity branches are loaded INVx1 cells, and those taps and
+the x1 outputs between modules broke the 120 ps transition limit (up to 331 ps)
+and setup through the new gates (-108 ps on the flow's extraction). A changed net whose transition passes 108 ps on the global route's
 estimate gets the BUFx4f of the module nearest its driver, which takes the loads
-that the edit added. Only the changed nets lose their wires, and the router
+that the edit added. A register output that still passes 108 ps with its buffer
+on it gives its old loads to that buffer as well, so that the register drives the
+buffer alone; on the release 1.3 layout these are SDFHx1 outputs with 66 to 92 ps
+of their own loads before the edit and over 130 ps of setup slack on every path
+through them. Only the changed nets lose their wires, and the router
 routes them. The stage stops if any cell was added, removed, resized or moved.
 The change report (``runs/cluster_fix_changes.rst``) lists each spare cell with
 its distance from its nets, each terminal cut or added, the wire per layer and
