@@ -456,6 +456,50 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 0 (router)
      - 7,982
      - ``030-e2-spare-flop-trial.rst``
+   * - 38
+     - e1f54a8
+     - both levels, three revisions
+     - release 1.3 layouts in the working copy: placement keeps no repair of its own, scan restitched by clock leaf, two drivers on each lane clock pin; lane, lane_eco, cluster and cluster_eco SIGNOFF PASS with --record; cluster_fix FAIL on electrical only (13 pins over 120 ps, 129.6 ps)
+     - +17.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 4,494 / 7,458
+     - ``031-area-recovery.rst``
+   * - 39
+     - c21a7de
+     - cluster, fix revision
+     - fix stage gives a slow register's old loads to its spare buffer; cluster_fix --only electrical, slack, frozen, equiv: all pass, worst data slew 108.4 ps, 146 nets rerouted
+     - +17.9
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 7,466
+     - ``031-area-recovery.rst``
+   * - 40
+     - c21a7de
+     - both levels, three revisions
+     - make signoff --release on a clean clone: all five configurations SIGNOFF PASS; the fix's model tests failed for want of pytest on the new machine (No module named pytest)
+     - +17.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 4,494 / 7,458
+     - ``032-release-1-3.rst``
+   * - 41
+     - c21a7de
+     - both levels, three revisions
+     - release 1.3: make signoff --release on a second clean clone with pytest installed
+     - +17.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 4,494 / 7,458
+     - ``032-release-1-3.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the

@@ -1,0 +1,112 @@
+Release 1.3: make signoff with the release bars from an empty build folder
+==========================================================================
+
+Run 40: a fresh clone of commit ``c21a7de`` beside the locked limits, with an
+empty ``build/``, then ``make signoff SIGNOFF_ARGS=--release``. It took
+204 minutes (12,217 s) and exited 2. It built both levels of both revisions
+and the fix revision from the RTL, with layouts identical to those of the
+working copy (the same DEF, by checksum, at all five), ran the two lane
+sign-offs side by side and then the three cluster sign-offs side by side at 4
+cores each, then every own check and the hand-off. Its last hour shared the
+machine with run 41 (below), which is most of why it took longer than release
+1.2's 122 minutes.
+
+Every configuration passed with the release bars, and ``record`` compared
+each with ``runs/signoff.csv``::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cluster_fix: 31 passed; not applicable: antenna, rebuilt, faults
+
+Two steps of ``make signoff`` failed:
+
+* ``test-model-fix``: ``No module named pytest``. The machine had been
+  replaced, and its Python had no pytest; the README lists pytest among the
+  needs, and ``.ci/run`` installs it. After ``pip install pytest``, ``make
+  test-model-fix`` in the same clone passed (49 passed). Every other fix check
+  ran and passed.
+* ``handoff`` (the hand-off timing comparison): 61 of 80 items passed, 15 are
+  listed only, and 4 failed, all hold at SS in the lanes on the hand-off SPEF::
+
+      FAIL handoff base/lane func slow hold: 30.1 ps, sign-off 28.0 ps (+2.0)
+      FAIL handoff base/lane shift slow hold: 30.1 ps, sign-off 28.0 ps (+2.0)
+      FAIL handoff eco/lane func slow hold: 25.1 ps, sign-off 23.0 ps (+2.0)
+      FAIL handoff eco/lane shift slow hold: 25.1 ps, sign-off 23.0 ps (+2.0)
+
+  The base lane reads 30.06 against 28.01 ps, 2.05 ps over sign-off where 2 ps
+  is allowed, on a scan link (``gen_bank[0].u_queue.tail_pointer_q[2]`` to
+  ``gen_bank[0].u_bank.probe_slot_q[3]/SI``). The hand-off SPEF is the layout
+  tool's extraction, which puts more load on the wire and so reads hold a
+  little higher. With sign-off's extraction the same sessions read 28.0 and
+  23.0 ps, the same as sign-off. Release 1.2's three misses (the clusters'
+  functional setup at FF on the hand-off SPEF, 2.9 to 3.4 ps optimistic) are
+  gone: those items now read 179.8 to 180.7 ps against sign-off's 184.4 to
+  184.9 ps, on the pessimistic side, and within 0.4 ps with sign-off's
+  extraction.
+
+Run 41 was a second clean clone of the same commit with pytest installed,
+started when run 40's pytest failure was seen. Both lane configurations
+passed (``SIGNOFF PASS lane: 29 passed``, ``SIGNOFF PASS lane_eco: 30
+passed``), and it was stopped during the three cluster sign-offs, because it
+could not end within the session that had to land the release. It gives no
+verdict for the cluster configurations.
+
+Figures of run 40, equal to the README's to the digit given:
+
+=====================  =======  ========  =======  ===========  ===========
+figure                 lane     lane_eco  cluster  cluster_eco  cluster_fix
+=====================  =======  ========  =======  ===========  ===========
+setup at SS (ps)       +40.0    +40.0     +17.7    +17.6        +17.9
+hold at FF (ps)        +11.3    +6.3      +12.9    +8.0         +8.0
+worst data slew, SS    133.3    112.1     121.9    108.4        108.4
+IR drop                0.28%    0.28%     1.19%    1.19%        1.19%
+power (mW)             30.97    30.97     163.23   163.26       163.26
+=====================  =======  ========  =======  ===========  ===========
+
+Against release 1.2 (run 35): setup +40.2, +40.2, +45.0, +44.2 and +44.1 ps;
+hold +8.6, +3.6, +11.3, +6.3 and +6.3 ps; worst data slew 114.8, 114.8,
+139.4, 112.7 and 112.6 ps.
+
+``cluster_fix``'s frozen check keeps ports, pins, pin order, outline, clock
+tree, placement and base layers against the ECO revision: 0 cells added,
+removed, resized or moved, 146 nets rerouted. Its equivalence proves 13,093
+registers' next states, 160 outputs and 1,754 macro inputs against the
+patched synthesis, and ``gatesim`` passes every run of the patched bench on
+the changed netlist. ``cluster_eco``'s frozen check finds 113 cells added and
+510 nets rerouted.
+
+Flat timing (layout tool's extraction) of the three cluster revisions: setup
++11.2, +12.6 and +10.3 ps at SS, hold +12.2, +7.2 and +7.2 ps at FF, latest
+sink 417.9 ps, skew 68.2 ps at SS, earliest SRAM tap -18.3 ps. Targets of each
+revision passed; the routed lane is at 52.6% of its core in the ECO revision
+(52.5% in the base). ECO touch: lane 231 added (0.90%), cluster 113 (0.30%),
+none removed, resized or moved, largest move 0 um; the projection on the base
+gives 78 (0.30%) and 14 (0.04%). The fix's own checks: every run of the
+cluster bench on the patched RTL, the short-way case refused on the frozen RTL
+("BENCH FAIL way of 1 to 3 bytes matched, rule 1073"), reset from X,
+``equiv-fix`` EQUIVALENT, ``equiv-fix-find`` (12 points differ, all in
+``u_report.stage_beat``), touch with limits of zero, scan shift through the 20
+chains, and the change report (``cluster_fix_changes.rst``, generated from
+this run's layouts).
+
+The fix used 8 modules of 57 (8 OAI22x1, 8 INVx2, 8 NAND2x1, 8 NOR2x1 and 7
+BUFx4f), added 919.7 um of wire and 786 vias, and left the OAI22 the scarcest
+spare: 3,911 logic cells are now more than 25 um from a free one (worst 63.4
+um), and 2,855 from a free BUFx4f (61.7 um); every other kind is within 25 um
+of every logic cell.
+
+Hand-off clock arrival at the cluster's registers (base revision, sign-off's
+extraction; the ECO and fix revisions are within 0.01 ps), from which the
+hand-off SDCs count the port budgets:
+
+======  =========  ========
+corner  early, ps  late, ps
+======  =========  ========
+SS      337.2      398.7
+TT      252.0      295.7
+FF      204.5      238.6
+======  =========  ========
+
+CI (``.ci/run``, empty HOME) on a clean clone of ``c21a7de``: see the README.
