@@ -80,17 +80,19 @@ Clock
 A single tree inside the block drives every flop and SRAM of the spine and
 every lane's clock pin, and the lanes' own trees continue from there. The block
 has no clock gates that the chip must control; its own gates are held open in
-test by ``scan_en``. Insertion delay, from the ``clk`` pin to the registers,
-measured flat over every flop and SRAM of the block with the lanes linked in
-(``make flat-timing`` and ``make flat-timing-eco``, release 1.1 at
-``862ba3b``; both revisions have the same tree):
+test by ``scan_en``. Each lane's clock pin has two buffers of its own after the
+tree, so the lanes' flops are clocked about 19 ps (FF) to 32 ps (SS) later than
+the tree alone would clock them. Insertion delay, from the ``clk`` pin to the
+registers, measured flat over every flop and SRAM of the block with the lanes
+linked in (``make flat-timing``, release 1.3 layouts, run 38; the three
+revisions have the same tree):
 
 ======  ==============  ==============  ==========  ===============
 corner  earliest, ps    latest, ps      skew, ps    SRAM taps, ps
 ======  ==============  ==============  ==========  ===============
-SS      340.1           399.5           59.3        -28.4 or later
-TT      260.5           301.2           40.7        -16.2 or later
-FF      210.1           246.9           36.7        -9.3 or later
+SS      349.7           417.9           68.2        -18.3 or later
+TT      262.5           317.2           54.7        -6.7 or later
+FF      210.4           261.3           50.9        -3.9 or later
 ======  ==============  ==============  ==========  ===============
 
 The Liberty models carry this latency in their arcs, so the chip's tree need
@@ -112,9 +114,9 @@ The block's static IR drop was signed off with the supply fed as under 16 um
 bumps: three feed points over 14 um of a strap, every 50 um up the die, on the
 VDD straps at x = 8.28 + 43.2k um and the VSS straps at x = 26.68 + 43.2k um
 (the cluster's sign-off configuration lists every point). Under that
-feed the cluster took 1.19% of the supply and the lane inside it 0.32%, 1.51%
-in all, against a share of 1.5% for each level and 3% for the block (runs 26
-and 32).
+feed the cluster took 1.19% of the supply and the lane inside it 0.28%, 1.47%
+in all, against a share of 1.5% for each level and 3% for the block (run 38,
+release 1.3).
 A chip feed that is sparser than this needs its own drop analysis.
 
 Scan
@@ -158,15 +160,15 @@ is the mean over the registers on sign-off's own extraction of the layout.
 Setup counts from the late arrival and hold from the early one, at inputs and
 outputs alike: an input arrives its budget after the clock, and an output is
 required its budget before the next clock. In the cluster they are as below
-(base revision, ``make handoff-cluster``; the ECO revision's are within
-0.01 ps).
+(base revision, ``make handoff-cluster``, run 40; the ECO and fix
+revisions' are within 0.01 ps).
 
 ======  =========  ========  ========
 corner  early, ps  late, ps  mean, ps
 ======  =========  ========  ========
-SS      352.9      416.3     384.6
-TT      265.5      310.9     288.2
-FF      216.7      252.3     234.5
+SS      337.2      398.7     368.0
+TT      252.0      295.7     273.8
+FF      204.5      238.6     221.5
 ======  =========  ========  ========
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints,
@@ -199,35 +201,35 @@ otherwise (early arrival and reconvergence credit for setup), so the
 comparison is not made in it.
 
 ``make handoff-timing`` reads each revision's hand-off in a fresh session for
-each mode at SS and FF, with nothing else but the kit's libraries (run 35,
-release 1.2):
+each mode at SS and FF, with nothing else but the kit's libraries (run 40,
+release 1.3):
 
-* Hold comes within 1.2 ps of sign-off's at every mode and corner, with the
-  hand-off SPEF and with sign-off's own extraction.
-* With the hand-off SPEF, setup reads up to 23 ps lower than sign-off's in
-  functional mode (the fix cluster at SS, +21.6 against +44.1 ps) and 15 ps
-  lower in shift mode, because the hand-off SPEF is the layout tool's
-  extraction, which puts more load on long wires than sign-off's own. The
-  Liberty models were written from the same SPEF, so they carry the same
-  pessimism.
-* With sign-off's extraction, functional setup at SS reads 40.2 ps in the lane
-  and 44.6 ps in each cluster, against sign-off's 40.2 and 44.1 to 45.0 ps.
-  The session times a gate's inputs one by one, as sign-off does (the timing
-  tool's hook in ``tools/``); with its default of inputs that carry one signal
-  switching together it read 3.5 ps less on the lane's worst path.
-* With the hand-off SPEF, each cluster's functional setup at FF reads 200.1 ps
-  against sign-off's 196.8 to 197.2 ps, on the same path in both
-  (``m_axis_tready`` into ``u_report.reserved[2]``). The hand-off SPEF gives
-  the path's wires 6.2 ps less delay (2.5 ps of it on the net into
-  ``rebuffer26682``), so the data arrives 5.4 ps earlier, while the capturing
-  register's clock arrives 2.6 ps earlier.
+* Hold comes within 1.1 ps of sign-off's at every mode and corner in the
+  clusters, with the hand-off SPEF and with sign-off's own extraction, and
+  within 1.0 ps in the lanes at FF.
+* With the hand-off SPEF, setup reads up to 12 ps lower than sign-off's in
+  functional mode at SS (the lane, +28.2 against +40.0 ps; the clusters
+  +10.3 to +11.3 against +17.6 to +17.9 ps) and up to 14 ps lower in shift mode, because the
+  hand-off SPEF is the layout tool's extraction, which puts more load on long
+  wires than sign-off's own. The Liberty models were written from the same
+  SPEF, so they carry the same pessimism.
+* With sign-off's extraction, functional setup at SS reads within 0.1 ps of
+  sign-off in the base and ECO revisions (lane +39.9 against +40.0 ps,
+  clusters +17.6 against +17.6 and +17.7 ps) and 0.9 ps lower in the fix
+  revision (+17.0 against +17.9 ps). The session times a gate's inputs one by one, as
+  sign-off does (the timing tool's hook in ``tools/``).
+* With the hand-off SPEF, the lanes' hold at SS reads 30.1 ps against
+  sign-off's 28.0 ps (base) and 25.1 against 23.0 ps (ECO), on a scan link
+  into ``gen_bank[0].u_bank.probe_slot_q[3]``: 2.05 ps optimistic, on a path
+  with 28 ps of hold slack at a corner where hold does not bind.
 * Setup at FF with sign-off's extraction and in shift mode is listed only, and
-  reads within 1.4 ps of sign-off.
+  reads within 0.8 ps of sign-off.
 
 The check allows 1 ps with sign-off's extraction and 2 ps with the hand-off
-SPEF, so it misses 3 of the 80 items of the five hand-offs: the clusters'
-functional setup at FF on the hand-off SPEF, optimistic by 2.9 to 3.4 ps
-on a path with 197 ps of slack.
+SPEF, so it misses 4 of the 80 items of the five hand-offs: the lanes' hold at
+SS on the hand-off SPEF in both modes and both revisions. Release 1.2's three
+misses, the clusters' setup at FF on the hand-off SPEF, now read 179.8 to
+180.7 ps against sign-off's 184.4 to 184.9 ps, on the pessimistic side.
 
 Keep-outs
 ---------
@@ -246,7 +248,7 @@ Estimates
 The SRAMs have a typical-corner view only. Sign-off and our own checks time
 them at every corner with that view and a 10% derate, so every figure on a path
 into or out of an SRAM is an estimate, as are the SRAM clock-tap figures above,
-the block's power (163.0 mW at the workload, run 32) and its IR drop, in which
+the block's power (163.2 mW at the workload, run 38) and its IR drop, in which
 the SRAMs count only their Liberty energy.
 
 Revisions
@@ -259,9 +261,9 @@ They are part of the netlist and the views; a chip flow must keep them.
 
 The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
 data transition limit from 160 to 120 ps. Its layouts are the base layouts
-with repair buffers added: none in the lanes, whose ECO layout is the base
-layout, and 113 in the spine, none of the base instances moved or resized, and no SRAM, lane, pin, outline or clock-tree
-change (``make eco-touch``; sign-off's frozen check agrees at both levels).
+with repair buffers added: 231 in each lane and 113 in the spine (release
+1.3), none of the base instances moved or resized, and no SRAM, lane, pin,
+outline or clock-tree change (``make eco-touch``; sign-off's frozen check agrees at both levels).
 Both revisions are equivalent register by register. Use the ECO revision's views with the ECO
 constraints and the base revision's with the base ones; the two cannot be
 mixed, because the base views do not meet the 120 ps limit.
@@ -271,15 +273,18 @@ figure                             base                    ECO
 =================================  ======================  ======================
 hold uncertainty                   5 ps                    10 ps
 data transition limit              160 ps                  120 ps
-added instances                    --                      lane 0, cluster 113
+added instances                    --                      lane 231, cluster 113
 =================================  ======================  ======================
 
 Release 1.2 adds the fix revision of the cluster, ``build/handoff/fix/cluster``,
 built on the ECO revision with the ECO lanes and the ECO constraints. It
 changes one behaviour: a valid table way whose length field gives L of 1 to 3
 never matches (interface note, Matching). The change is in the wiring alone.
-No cell is added, removed, moved or resized, and 32 spare gates and 2 spare
-buffers of 9 spine modules are wired in (``runs/cluster_fix_changes.rst``).
+No cell is added, removed, moved or resized. In release 1.3, 32 spare gates
+and 7 spare buffers of 8 spine modules are wired in, and four registers of the
+table's length fields drive a spare buffer alone, which takes their 11 old
+loads (``runs/cluster_fix_changes.rst``); release 1.2 used 32 gates and 2
+buffers of 9 modules.
 Pins, outline, grid, clock tree and every mask below the wiring are those of
 the ECO revision, so a chip that holds the ECO revision takes the fix as a
 change of its wiring masks only. Its views replace the ECO cluster's; the
