@@ -492,13 +492,13 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
    * - 41
      - c21a7de
      - both levels, three revisions
-     - release 1.3: make signoff --release on a second clean clone with pytest installed
-     - +17.7
+     - make signoff --release on a second clean clone with pytest installed; lane and lane_eco SIGNOFF PASS, stopped during the cluster sign-offs (no cluster verdict)
+     - +40.0
      - 0
-     - +12.9
+     - +11.3
      - --
      - 0
-     - 4,494 / 7,458
+     - 4,494
      - ``032-release-1-3.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
