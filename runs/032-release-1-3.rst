@@ -50,7 +50,7 @@ Run 41 was a second clean clone of the same commit with pytest installed,
 started when run 40's pytest failure was seen. Both lane configurations
 passed (``SIGNOFF PASS lane: 29 passed``, ``SIGNOFF PASS lane_eco: 30
 passed``), and it was stopped during the three cluster sign-offs, because it
-could not end within the session that had to land the release. It gives no
+could not end in the time left before the release had to land. It gives no
 verdict for the cluster configurations.
 
 Figures of run 40, equal to the README's to the digit given:
