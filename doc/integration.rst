@@ -31,10 +31,12 @@ file                              content
 ``TOP.lef``                       abstract: pins, supply straps, and an obstruction over the
                                   whole outline on every layer the block uses
 ``TOP.v``                         the routed netlist, scan chains stitched
-``TOP_slow.lib``, ``_typical``,   timing model at SS, TT and FF, written one corner a session
-``_fast``
-``TOP_slow.spef``, ``_typical``,  the layout tool's extraction of the routed layout; ASAP7 has one
-``_fast``                         set of RC rules, so the three files hold the same parasitics
+``TOP_slow.lib``, ``_typical``,   timing model at SS, TT and FF, written one corner a session from
+``_fast``                         the layout tool's extraction: the lane's models are those that
+                                  the cluster was built and signed off with
+``TOP_slow.spef``, ``_typical``,  sign-off's own extraction of the routed layout at SS, TT and FF;
+``_fast``                         ASAP7 has one set of RC rules, so the three files hold the same
+                                  parasitics
 ``sdc/TOP_func_CORNER.sdc``       functional mode at CORNER (slow, typical, fast), resolved
                                   (see Constraints)
 ``sdc/TOP_shift_CORNER.sdc``      scan shift mode at CORNER, resolved
@@ -201,35 +203,30 @@ otherwise (early arrival and reconvergence credit for setup), so the
 comparison is not made in it.
 
 ``make handoff-timing`` reads each revision's hand-off in a fresh session for
-each mode at SS and FF, with nothing else but the kit's libraries (run 40,
-release 1.3):
+each mode at SS and FF, with nothing else but the kit's libraries. Since the
+hand-off SPEF is sign-off's own extraction, each session must give sign-off's
+hold at every mode and corner, and its functional setup at SS, within 1 ps
+either way; setup at FF and in shift mode is listed only, since sign-off reads
+the kit's clock gates without their enable conditions. The session times a
+gate's inputs one by one, as sign-off does (the timing tool's hook in
+``tools/``). On release 1.3's layouts (run 42, lanes):
 
-* Hold comes within 1.1 ps of sign-off's at every mode and corner in the
-  clusters, with the hand-off SPEF and with sign-off's own extraction, and
-  within 1.0 ps in the lanes at FF.
-* With the hand-off SPEF, setup reads up to 12 ps lower than sign-off's in
-  functional mode at SS (the lane, +28.2 against +40.0 ps; the clusters
-  +10.3 to +11.3 against +17.6 to +17.9 ps) and up to 14 ps lower in shift mode, because the
-  hand-off SPEF is the layout tool's extraction, which puts more load on long
-  wires than sign-off's own. The Liberty models were written from the same
-  SPEF, so they carry the same pessimism.
-* With sign-off's extraction, functional setup at SS reads within 0.1 ps of
-  sign-off in the base and ECO revisions (lane +39.9 against +40.0 ps,
-  clusters +17.6 against +17.6 and +17.7 ps) and 0.9 ps lower in the fix
-  revision (+17.0 against +17.9 ps). The session times a gate's inputs one by one, as
-  sign-off does (the timing tool's hook in ``tools/``).
-* With the hand-off SPEF, the lanes' hold at SS reads 30.1 ps against
-  sign-off's 28.0 ps (base) and 25.1 against 23.0 ps (ECO), on a scan link
-  into ``gen_bank[0].u_bank.probe_slot_q[3]``: 2.05 ps optimistic, on a path
-  with 28 ps of hold slack at a corner where hold does not bind.
-* Setup at FF with sign-off's extraction and in shift mode is listed only, and
-  reads within 0.8 ps of sign-off.
+* The lanes read sign-off's hold exactly at both corners and in both modes
+  (base 28.0 ps at SS and 11.3 ps at FF, ECO 23.0 and 6.3 ps), and functional
+  setup at SS 0.1 ps lower (+39.9 against +40.0 ps).
+* The clusters' sessions on sign-off's extraction (run 40) gave hold within
+  0.1 ps and functional setup at SS within 0.1 ps in the base and ECO
+  revisions (+17.6 against +17.7 and +17.6 ps) and 0.9 ps lower in the fix
+  revision (+17.0 against +17.9 ps).
 
-The check allows 1 ps with sign-off's extraction and 2 ps with the hand-off
-SPEF, so it misses 4 of the 80 items of the five hand-offs: the lanes' hold at
-SS on the hand-off SPEF in both modes and both revisions. Release 1.2's three
-misses, the clusters' setup at FF on the hand-off SPEF, now read 179.8 to
-180.7 ps against sign-off's 184.4 to 184.9 ps, on the pessimistic side.
+Up to run 40 the hand-off SPEF was the layout tool's extraction, which puts
+more load on long wires than sign-off's: on it setup read up to 12 ps lower
+than sign-off's in functional mode at SS (the lane +28.2 against +40.0 ps),
+and the lanes' hold at SS 2.05 ps higher (30.1 against 28.0 ps, on a scan link
+into ``gen_bank[0].u_bank.probe_slot_q[3]``), which missed the 2 ps then
+allowed. The Liberty models are still written from that extraction, so they
+carry its setup pessimism; the lane's must stay the models that the cluster
+was signed off with.
 
 Keep-outs
 ---------

@@ -2,7 +2,10 @@
 # Included by the top Makefile after the layouts and the ECO. For each revision and
 # level: GDS, abstract LEF, netlist, Liberty and SPEF at each corner, and an SDC for
 # each mode and corner, resolved by the timing tool so that it sources nothing. The lane's
-# abstract is the partition's, and the cluster's is the block's for the chip.
+# abstract is the partition's, and the cluster's is the block's for the chip. The SPEF
+# of each corner is sign-off's own extraction of it, so that the chip times the
+# parasitics that were signed off; the Liberty models are those that the level above
+# was built and signed off with.
 HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_TIMING_CORNERS = slow fast
@@ -11,9 +14,11 @@ HANDOFF_SPEF_CORNERS = slow:SS typical:TT fast:FF
 CLUSTER_FIX_DIR ?= build/cluster_fix
 CLUSTER_FIX_VIEWS_DIR ?= $(CLUSTER_FIX_DIR)/views
 
-# $(call handoff_copy,FOLDER,TOP,GDS,VIEWS_DIR)
+# $(call handoff_copy,FOLDER,TOP,GDS,VIEWS_DIR,RUN)
 handoff_copy = rm -rf $(1) && mkdir -p $(1)/sdc $(1)/forms && cp $(3) $(1)/$(2).gds && \
-  cp $(4)/$(2).lef $(4)/$(2).v $(foreach corner,$(LANE_VIEW_CORNERS),$(4)/$(2)_$(corner).lib $(4)/$(2)_$(corner).spef) $(1)/
+  cp $(4)/$(2).lef $(4)/$(2).v $(foreach corner,$(LANE_VIEW_CORNERS),$(4)/$(2)_$(corner).lib) $(1)/ && \
+  $(foreach entry,$(HANDOFF_SPEF_CORNERS),cp build/signoff/$(5)/parasitics/$(lastword $(subst :, ,$(entry))).spef \
+    $(1)/$(2)_$(firstword $(subst :, ,$(entry))).spef &&) true
 
 # $(call handoff_sdc,FOLDER,LEVEL,TOP,LAYOUT_DIR,SDC_SUFFIX,RUN,LANE_VIEWS_DIR): the
 # constraints of each mode at each corner, read on the routed layout with that corner
@@ -63,7 +68,7 @@ handoff_forms = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_
 # the hand-off of one revision and level, once its sign-off run is known to be of this
 # layout.
 handoff_folder = python3 checks/handoff_compare.py signed build/signoff/$(6) $(3)/6_final.def && \
-  $(call handoff_copy,$(1),lma_$(2),$(3)/6_final.gds,$(4)) && \
+  $(call handoff_copy,$(1),lma_$(2),$(3)/6_final.gds,$(4),$(6)) && \
   $(call handoff_sdc,$(1),$(2),lma_$(2),$(3),$(5),$(6),$(7)) && \
   $(call handoff_forms,$(1),$(2),lma_$(2),$(5),$(6),$(7)) && \
   (cd $(1) && sha256sum *.* sdc/*.sdc > MANIFEST)
@@ -91,14 +96,12 @@ handoff-cluster-fix: gds-cluster-fix views-cluster-fix
 
 # HAND-OFF TIMING
 # A fresh session for each revision, level, mode and corner reads only the hand-off
-# (and the kit). Its slack may read worse than the sign-off run of that configuration,
-# since the hand-off SPEF is the layout tool's extraction, but never more than 2 ps
-# better. The same session with sign-off's own extraction in place of that SPEF must
-# give sign-off's hold at every mode and corner and its functional setup at SS within
-# 1 ps, which holds the netlist and the resolved SDC to what was signed off. Setup at the
-# other corners and in shift mode is listed only: sign-off reads the kit's clock gates
-# without their enable conditions, and a plain session does not. Every session runs,
-# so one miss does not hide the others.
+# (and the kit). Since the hand-off's SPEF is sign-off's extraction, it must give
+# sign-off's hold at every mode and corner and its functional setup at SS within 1 ps
+# either way, which holds the netlist, the SPEF and the resolved SDC to what was signed
+# off. Setup at the other corners and in shift mode is listed only: sign-off reads the
+# kit's clock gates without their enable conditions, and a plain session does not.
+# Every session runs, so one miss does not hide the others.
 HANDOFF_SETS = base/lane:lane-final base/cluster:cluster-full eco/lane:lane-eco eco/cluster:cluster-eco fix/cluster:cluster-fix
 
 # The revision of the lane hand-off that each revision's cluster is timed with.
@@ -121,13 +124,10 @@ handoff-timing:
 	  folder=$(HANDOFF_DIR)/$${set%%:*}; run=build/signoff/$${set#*:}; level=$${folder##*/}; \
 	  revision=$${set%%/*}; lane=$$(echo $(HANDOFF_LANES) | tr ' ' '\n' | sed -n "s/^$$revision://p"); \
 	  test -f $$folder/MANIFEST || { echo "FAIL handoff $${set%%:*}: no hand-off in $$folder"; status=1; continue; }; \
-	  rm -rf $$folder/timing $$folder/timing_signoff_spef; mkdir -p $$folder/timing $$folder/timing_signoff_spef; \
+	  rm -rf $$folder/timing; mkdir -p $$folder/timing; \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_CORNERS); do \
-	    process=$$(echo $(HANDOFF_SPEF_CORNERS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
 	    $(call handoff_session,$$folder,$$run,$${mode},$${corner},timing); \
-	    $(call handoff_session,$$folder,$$run,$${mode},$${corner},timing_signoff_spef,SIGNOFF_SPEF=$$run/parasitics/$$process.spef); \
 	  done; done; \
-	  python3 checks/handoff_compare.py figures $$folder/timing $$run/report.json || status=1; \
-	  python3 checks/handoff_compare.py figures $$folder/timing_signoff_spef $$run/report.json --tolerance-ps 1 --pessimism-ps 1 \
+	  python3 checks/handoff_compare.py figures $$folder/timing $$run/report.json --tolerance-ps 1 --pessimism-ps 1 \
 	    --binding || status=1; \
 	done; exit $$status
