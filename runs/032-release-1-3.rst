@@ -111,3 +111,33 @@ FF      204.5      238.6
 
 CI (``.ci/run``, empty HOME) passed on a clean clone of ``c21a7de`` in 17 min
 2 s (exit 0), while nothing else ran.
+
+Run 42: the hand-off on sign-off's extraction
+---------------------------------------------
+
+The four misses of run 40 came from the hand-off SPEF, which was the layout
+tool's extraction. Commit ``9023ab0`` hands off sign-off's own extraction of
+each corner as the SPEF instead, so that the chip times the parasitics that
+were signed off, and holds every hand-off session to sign-off within 1 ps
+either way (before: 2 ps on the optimistic side and any amount on the
+pessimistic side for the hand-off SPEF, 1 ps either way for a second set of
+sessions on sign-off's extraction, now dropped as the same sessions). The
+Liberty models stay those written from the layout tool's extraction: the
+lane's are the models that the cluster was built and signed off with.
+
+Run 42 rebuilt the five hand-off folders of run 40's clone with that
+``flow/handoff.mk`` (``make handoff-lane handoff-lane-eco`` in 14 min,
+``make handoff-cluster handoff-cluster-eco handoff-cluster-fix`` in 36 min,
+then ``make handoff-timing`` in 1 min 18 s), on run 40's layouts and sign-off
+runs. Every forms check passed, and the hand-off timing gave 25 PASS, 15 NOTE
+and no miss of 40 items::
+
+    PASS handoff base/lane func slow hold: 28.0 ps, sign-off 28.0 ps (+0.0)
+    PASS handoff base/lane func slow setup: 39.9 ps, sign-off 40.0 ps (-0.1)
+    PASS handoff eco/lane func slow hold: 23.0 ps, sign-off 23.0 ps (+0.0)
+    PASS handoff base/cluster func slow setup: 17.6 ps, sign-off 17.7 ps (-0.1)
+    PASS handoff fix/cluster func slow setup: 17.0 ps, sign-off 17.9 ps (-0.9)
+    PASS handoff fix/cluster func slow hold: 24.3 ps, sign-off 24.2 ps (+0.0)
+
+The closest item is the fix revision's functional setup at SS, 0.9 ps below
+sign-off, where 1 ps is allowed.

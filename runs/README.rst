@@ -500,6 +500,17 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - 0
      - 4,494
      - ``032-release-1-3.rst``
+   * - 42
+     - 9023ab0
+     - both levels, three revisions, hand-off only
+     - hand-off rebuilt on run 40's layouts and sign-off runs with sign-off's extraction as the SPEF; hand-off timing 25 pass, 15 listed, no miss of 40 items (lane hold at SS 28.0 ps, equal to sign-off)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``032-release-1-3.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
