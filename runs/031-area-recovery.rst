@@ -147,11 +147,44 @@ Report lines::
     lane clock: u_lane0 2 drivers, +18.5 ps at FF, +31.3 ps at SS
     hold classes: PASS (2604 cells classified)
 
+Repair buffers by step (run 44)
+-------------------------------
+
+Run 44 is ``make -j2 cell-classes`` at commit ``dbb7e55`` on the working
+copy's build of these layouts (the same DEFs as runs 40 and 43, by checksum).
+Every stage replay ended on the stage's own database, and every DEF component
+was classified; it took 4 min 54 s. Repair buffers of the final layouts by the
+step that inserted them, cells and um2, with release 1.2 (run 36) beside:
+
+==========================================  ==============  ===============  ==============  ===============
+step                                        lane, 1.3       lane, 1.2        spine, 1.3      spine, 1.2
+==========================================  ==============  ===============  ==============  ===============
+trial timing-driven placement (spares)      0               977, 61.6        0               17, 1.5
+timing-driven placement                     0               2,386, 239.2     0               6,871, 653.3
+port buffering                              242, 17.7       246, 18.0        164, 12.5       58, 4.3
+design repair after placement               1,902, 262.9    14, 1.6          5,249, 529.7    1,048, 108.9
+setup repair after placement                2, 0.1          345, 28.6        1,630, 150.3    438, 40.9
+design repair after the clock tree          123, 9.5        2, 0.2           172, 15.9       14, 1.4
+setup repair after the clock tree           0               362, 29.5        1,097, 102.6    733, 79.5
+global route repair                         24, 1.7         83, 7.4          0               0
+routed repair                               no such step    no such step     122, 10.4       102, 8.6
+total                                       2,293, 292.0    4,415, 386.0     8,434, 821.2    9,281, 898.4
+==========================================  ==============  ===============  ==============  ===============
+
+By cause, from the name and the step: in the lane 2,051 for slew and 242
+port buffers; in the spine 5,545 for slew, 2,722 for setup, 164 port buffers
+and 3 for wire length. With the placer's own repair gone, design repair after
+placement buffers what the placer used to (1,902 in the lane against 3,363 of
+the placer's, 5,249 in the spine against 6,888), by slew alone.
+
+By the net they sit on, lane and spine: scan_en 229 and 910 (518 and 985 in
+1.2), lane to spine -- and 497 (603), SRAM address 65 and 82, SRAM write data
+369 and 1,435 (579 and 1,308), ports 293 and 242, scan links 60 and 196 (28
+and 79), reset 4 and 6, clock-gate enables 4 and 29, other 1,269 and 4,989.
+
 Not checked
 -----------
 
-* The repair buffers of release 1.3 were not split by inserting step
-  (``make cell-classes`` was run on release 1.2 only).
 * The count of buffers that sign-off's extraction would not need was measured
   on the release 1.2 lane only (run 36).
 * Results move by some 10 to 20 ps of flow setup and hundreds of cells from

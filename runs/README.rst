@@ -511,6 +511,17 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - --
      - ``032-release-1-3.rst``
+   * - 44
+     - dbb7e55
+     - both levels, release 1.3 layouts
+     - repair buffers by inserting step, cause and net (make cell-classes); every replay ends on its stage database; no layout rebuilt
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4,494 / 7,458
+     - ``031-area-recovery.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
