@@ -134,6 +134,7 @@ equiv-fix-find: eco-cluster synth-cluster-fix views-lane-eco
 	( $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find,$(CLUSTER_ECO_DIR)/6_final.v) > /dev/null 2>&1 ); \
 	  status=$$?; test $$status -eq 1 || { echo "equiv-fix-find: the ECO netlist gave exit $$status, not a difference"; exit 1; }
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  "diagnosis" in report or sys.exit("equiv-fix-find: FAIL, the report lists no differing points (no diagnosis)"); \
 	  names = sorted({item["golden"].split("[")[0] for item in report["diagnosis"]["failing"]}); \
 	  print("equiv-fix-find: %d points differ, in %s" % (report["diagnosis"]["failing_found"], ", ".join(names))); \
 	  sys.exit(0 if names == ["u_report.stage_beat"] else 1)' $(CLUSTER_FIX_DIR)/equiv_find/report.json
