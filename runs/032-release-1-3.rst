@@ -141,3 +141,46 @@ and no miss of 40 items::
 
 The closest item is the fix revision's functional setup at SS, 0.9 ps below
 sign-off, where 1 ps is allowed.
+
+
+Run 43: the release run of commit 9023ab0
+-----------------------------------------
+
+A fresh clone of commit ``9023ab0`` (run 42's hand-off change) beside the
+locked limits, with an empty ``build/`` and pytest installed, then ``make
+signoff SIGNOFF_ARGS=--release``. It took 230 minutes (13,794 s) and exited 2.
+Its layouts are those of run 40 (the same DEF, by checksum, at all five), and
+every figure above is unchanged. For its last hour it shared the machine with
+CI and run 44.
+
+Every configuration passed with the release bars, and ``record`` compared
+each with ``runs/signoff.csv``::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cluster_fix: 31 passed; not applicable: antenna, rebuilt, faults
+
+The fix's model tests passed (49 passed), and so did every own check with its
+broken input, the targets of all three revisions, flat timing, ``equiv-fix``
+(EQUIVALENT) and the hand-off: every forms check, and hand-off timing with 25
+PASS, 15 NOTE and no miss of 40 items, the same figures as run 42.
+
+One step failed: ``equiv-fix-find``. The equivalence tool found the ECO
+netlist different from the patched synthesis (exit 1, at ``m_axis_tvalid`` in
+frame 28, as in run 40), but its report held no list of the points that
+differ, which the check reads, so the check stopped with a Python
+``KeyError``. The same job on the same inputs (the same three files by
+checksum) listed the points on each of seven reruns, 12 or 18 of them, all in
+``u_report.stage_beat``: the list was missing once in eight runs of this job.
+The tool's sweep that lists every point refuses this job, since it wants
+registers paired one to one, which the spare flops do not allow. The check now
+fails with a message of its own in that case (commit ``85bf5ab``), and it is
+still a miss of this run.
+
+So run 43 gives SIGNOFF PASS at all five configurations and every own check
+but one.
+
+CI (``.ci/run``, empty HOME) passed on a clean clone of ``dbb7e55`` (run 42's
+record on ``9023ab0``) in 16 min 46 s (exit 0).

@@ -511,6 +511,17 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - --
      - ``032-release-1-3.rst``
+   * - 43
+     - 9023ab0
+     - both levels, three revisions
+     - release 1.3: make signoff --release on a clean clone, 230 min; all five configurations SIGNOFF PASS; hand-off timing no miss of 40 items; equiv-fix-find failed because the report held no list of differing points
+     - +17.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 4,494 / 7,458
+     - ``032-release-1-3.rst``
    * - 44
      - dbb7e55
      - both levels, release 1.3 layouts
