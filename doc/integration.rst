@@ -209,15 +209,14 @@ hold at every mode and corner, and its functional setup at SS, within 1 ps
 either way; setup at FF and in shift mode is listed only, since sign-off reads
 the kit's clock gates without their enable conditions. The session times a
 gate's inputs one by one, as sign-off does (the timing tool's hook in
-``tools/``). On release 1.3's layouts (run 42, lanes):
+``tools/``). On release 1.3's layouts (runs 42 and 43, with the same figures):
 
 * The lanes read sign-off's hold exactly at both corners and in both modes
   (base 28.0 ps at SS and 11.3 ps at FF, ECO 23.0 and 6.3 ps), and functional
   setup at SS 0.1 ps lower (+39.9 against +40.0 ps).
-* The clusters' sessions on sign-off's extraction (run 40) gave hold within
-  0.1 ps and functional setup at SS within 0.1 ps in the base and ECO
-  revisions (+17.6 against +17.7 and +17.6 ps) and 0.9 ps lower in the fix
-  revision (+17.0 against +17.9 ps).
+* The clusters give hold within 0.1 ps and functional setup at SS within
+  0.1 ps in the base and ECO revisions (+17.6 against +17.7 and +17.6 ps),
+  and 0.9 ps lower in the fix revision (+17.0 against +17.9 ps).
 
 Up to run 40 the hand-off SPEF was the layout tool's extraction, which puts
 more load on long wires than sign-off's: on it setup read up to 12 ps lower
