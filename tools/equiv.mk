@@ -129,12 +129,17 @@ fix_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 equiv-fix: fix-cluster synth-cluster-fix views-lane-eco
 	$(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv,$(CLUSTER_FIX_DIR)/6_final.v)
 
-# On the ECO netlist the check must fail (exit 1) on the report stage's registers alone.
+# On the ECO netlist the check must fail (exit 1) on the report stage's registers alone:
+# the staged beat, and the push and drop flags, which are the registers that take the
+# compare's match (rtl/lma_cluster_report.sv). The tool lists as many of the differing
+# points as its time allows, so a run may name a subset of these, but never another.
+FIX_FIND_POINTS = u_report.stage_beat u_report.stage_push u_report.stage_drop
 equiv-fix-find: eco-cluster synth-cluster-fix views-lane-eco
 	( $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find,$(CLUSTER_ECO_DIR)/6_final.v) > /dev/null 2>&1 ); \
 	  status=$$?; test $$status -eq 1 || { echo "equiv-fix-find: the ECO netlist gave exit $$status, not a difference"; exit 1; }
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); allowed = set(sys.argv[2:]); \
 	  "diagnosis" in report or sys.exit("equiv-fix-find: FAIL, the report lists no differing points (no diagnosis)"); \
-	  names = sorted({item["golden"].split("[")[0] for item in report["diagnosis"]["failing"]}); \
+	  names = sorted({item["golden"].split("[")[0].split("$$")[0] for item in report["diagnosis"]["failing"]}); \
 	  print("equiv-fix-find: %d points differ, in %s" % (report["diagnosis"]["failing_found"], ", ".join(names))); \
-	  sys.exit(0 if names == ["u_report.stage_beat"] else 1)' $(CLUSTER_FIX_DIR)/equiv_find/report.json
+	  sys.exit(0 if names and set(names) <= allowed else "equiv-fix-find: FAIL, a differing point outside %s" % " ".join(sorted(allowed)))' \
+	  $(CLUSTER_FIX_DIR)/equiv_find/report.json $(FIX_FIND_POINTS)
