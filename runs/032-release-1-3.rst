@@ -172,12 +172,24 @@ netlist different from the patched synthesis (exit 1, at ``m_axis_tvalid`` in
 frame 28, as in run 40), but its report held no list of the points that
 differ, which the check reads, so the check stopped with a Python
 ``KeyError``. The same job on the same inputs (the same three files by
-checksum) listed the points on each of seven reruns, 12 or 18 of them, all in
-``u_report.stage_beat``: the list was missing once in eight runs of this job.
-The tool's sweep that lists every point refuses this job, since it wants
-registers paired one to one, which the spare flops do not allow. The check now
-fails with a message of its own in that case (commit ``85bf5ab``), and it is
-still a miss of this run.
+checksum) listed the points on each of ten reruns: 12 or 18 points, all in
+``u_report.stage_beat``, at eight threads (seven reruns), and 14 points at one
+thread (three reruns), which also named ``u_report.stage_push`` and
+``u_report.stage_drop``. The list was missing once in eleven runs of this job,
+and its length varies, because the tool lists as many points as its time
+allows and leaves the rest undecided (13,183 to 28,273). The tool's sweep that
+lists every point refuses this job, since it wants registers paired one to
+one, which the spare flops do not allow.
+
+Two changes to the check followed, neither run in a release run yet. It now
+fails with a message of its own when the list is missing (commit
+``85bf5ab``), and it accepts the three registers of the report stage that take
+the compare's match (``stage_beat``, ``stage_push`` and ``stage_drop``, from
+``rtl/lma_cluster_report.sv``) and no other (commit ``9d3f6db``). Before, it
+wanted ``stage_beat`` alone, so the one-thread lists, which are right by the
+RTL, would have failed it. A report with a point in ``u_verify`` added, and
+one without the list, both fail the new check; on run 43's build it passes
+(12 points).
 
 So run 43 gives SIGNOFF PASS at all five configurations and every own check
 but one.
