@@ -56,19 +56,19 @@ Failed on the way
   below), and four mappings were tried in scratch folders before the one now
   in ``eco/fix.tcl`` (specification, fix revision).
 
-=========================================  ==============  ============  =================
-fix stage on the release 1.3 ECO revision  spare buffers   nets > 108 ps  worst setup (flow)
-=========================================  ==============  ============  =================
-release 1.2 mapping                        9               12            -107.8 ps
-same, one module a way                     17              16            -53.1 ps
-OAI22 at QN polarity, split modules        10              5             -14.8 ps
-OAI22 at QN polarity, one module a way,    10              3             -14.2 ps
+=========================================  ==============  ==============  ===================
+fix stage on the release 1.3 ECO revision  spare buffers   nets > 108 ps    worst setup (flow)
+=========================================  ==============  ==============  ===================
+release 1.2 mapping                        9               12              -107.8 ps
+same, one module a way                     17              16              -53.1 ps
+OAI22 at QN polarity, split modules        10              5               -14.8 ps
+OAI22 at QN polarity, one module a way,    10              3               -14.2 ps
 strong taps first
-same, wire to the compare gate at a        7               4             -14.2 ps
+same, wire to the compare gate at a        7               4               -14.2 ps
 quarter
-same, a slow register output's old loads   7               0             -14.2 ps
+same, a slow register output's old loads   7               0               -14.2 ps
 moved to its spare buffer
-=========================================  ==============  ============  =================
+=========================================  ==============  ==============  ===================
 
 The -14.2 ps of the last four rows is the ECO revision's own worst path in the
 flow, from ``scan_en``, which the flow times live and sign-off holds at 0. The
