@@ -195,4 +195,5 @@ So run 43 gives SIGNOFF PASS at all five configurations and every own check
 but one.
 
 CI (``.ci/run``, empty HOME) passed on a clean clone of ``dbb7e55`` (run 42's
-record on ``9023ab0``) in 16 min 46 s (exit 0).
+record on ``9023ab0``) in 16 min 46 s, and on ``8c7bd1b`` (with the find
+check's changes) in 16 min 6 s (exit 0 both).
