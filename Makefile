@@ -148,7 +148,7 @@ SIGNOFF_STEPS = signoff-runs \
   flat-timing targets flat-timing-eco targets-eco eco-projection eco-touch eco-touch-bad \
   equiv-eco equiv-eco-lane-bad check-floorplan-cluster-bad scan-lane-final-bad scan-cluster-bad scan-leaves-bad scan-eco \
   spare-reach-lane-final spare-reach-cluster spare-reach-bad sim-checks placed-cells hold-classes \
-  test-model-fix bench-fix bench-fix-bad xcheck-fix equiv-fix equiv-fix-find fix-touch fix-report \
+  test-model-fix bench-fix bench-fix-bad xcheck-fix equiv-fix equiv-fix-find equiv-fix-find-bad fix-touch fix-report \
   flat-timing-fix targets-fix scan-fix \
   picture-route-lane picture-route-cluster picture-route-cluster-eco picture-route-cluster-fix picture-fix-nets handoff
 
