@@ -102,19 +102,24 @@ equiv-eco-lane-bad: eco-lane
 	@echo "equiv-eco-lane-bad: the inverted buffer was found different"
 
 # FIX REVISION
-# The patched synthesis against a routed cluster netlist, register by register, with
-# scan_en held low and the scan outputs taken off both sides (the synthesis has no
-# chains). Against the ECO netlist the check names the registers whose next state the
-# fix changes, which is where the edit is made; against the fix netlist it must pass.
-# Registers are matched by behaviour (mode settled), since the routed copy holds the
-# spare flops, which the synthesis has no partner for: their D is tied low and only
-# the next flop's scan input reads them. Sign-off's equivalence pairs them itself.
-# $(call fix_equivalence,FOLDER,ROUTED_NETLIST)
+# The patched synthesis against a routed cluster netlist, with scan_en held low and the
+# scan outputs taken off both sides (the synthesis has no chains). Against the fix
+# netlist it must pass; against the ECO netlist it must fail, and pass again once the
+# registers whose next state the fix changes are cut from both sides, which shows that
+# the edit is needed there and nowhere else. Registers are matched by behaviour (mode
+# settled), since the routed copy holds the spare flops, which the synthesis has no
+# partner for: their D is tied low and only the next flop's scan input reads them.
+# Sign-off's equivalence pairs them itself.
+# $(call fix_equivalence,FOLDER,ROUTED_NETLIST[,CUT_CELLS])
+# CUT_CELLS: globs of cells removed from both netlists, their outputs' loads tied low.
 fix_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
   NETLIST=$(CLUSTER_FIX_NETLIST) CHECK_NETLIST=$(1)/in/golden.v DESIGN_TOP=lma_cluster REMOVE_PORTS='scan_out*' \
-    EXTRA_LEFS=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef $(call layout,flow/check_netlist.tcl) > $(1)/golden.log 2>&1 && \
+    $(if $(3),REMOVE_CELLS='$(3)') EXTRA_LEFS=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef $(call layout,flow/check_netlist.tcl) > $(1)/golden.log 2>&1 && \
   NETLIST=$(2) CHECK_NETLIST=$(1)/in/candidate.v DESIGN_TOP=lma_cluster REMOVE_PORTS='scan_out*' \
-    EXTRA_LEFS=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef $(call layout,flow/check_netlist.tcl) > $(1)/candidate.log 2>&1 && \
+    $(if $(3),REMOVE_CELLS='$(3)') EXTRA_LEFS=$(LANE_ECO_VIEWS_DIR)/lma_lane.lef $(call layout,flow/check_netlist.tcl) > $(1)/candidate.log 2>&1 && \
+  $(if $(3),cut_golden=$$(sed -n 's/^check_netlist: //p' $(1)/golden.log) && cut_candidate=$$(sed -n 's/^check_netlist: //p' $(1)/candidate.log) && \
+    echo "golden $$cut_golden; candidate $$cut_candidate" > $(1)/cut.txt && \
+    { test "$$cut_golden" = "$$cut_candidate" && test -n "$$cut_golden" || { echo "the two netlists lost different cells: $$(cat $(1)/cut.txt)"; exit 5; }; } &&) \
   cp $(LANE_ECO_VIEWS_DIR)/lma_lane_slow.lib $(1)/in/ && \
   { echo "input_paths: [in/golden.v, in/candidate.v]"; \
     echo "verilog_design1_top: lma_cluster"; echo "verilog_design2_top: lma_cluster"; \
@@ -124,22 +129,27 @@ fix_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
     echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml && \
   cd -P $(1) && $(EQUIV) --config job.yaml
 
-.PHONY: equiv-fix equiv-fix-find
+.PHONY: equiv-fix equiv-fix-find equiv-fix-find-bad
 
 equiv-fix: fix-cluster synth-cluster-fix views-lane-eco
 	$(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv,$(CLUSTER_FIX_DIR)/6_final.v)
 
-# On the ECO netlist the check must fail (exit 1) on the report stage's registers alone:
-# the staged beat, and the push and drop flags, which are the registers that take the
-# compare's match (rtl/lma_cluster_report.sv). The tool lists as many of the differing
-# points as its time allows, so a run may name a subset of these, but never another.
-FIX_FIND_POINTS = u_report.stage_beat u_report.stage_push u_report.stage_drop
+# The registers that take the compare's match (rtl/lma_cluster_report.sv): the staged
+# beat, and the push and drop flags. The ECO netlist must differ from the patched
+# synthesis (exit 1), and equal it (exit 0) with these registers cut from both. The
+# equivalence tool's own list of differing points is best effort (it names some of
+# them, or none), so the check does not read it.
+FIX_FIND_CUT = u_report.stage_beat* u_report.stage_push* u_report.stage_drop*
+# The broken input: the flags left in, so the cut netlists still differ (exit 1).
+FIX_FIND_CUT_BAD = u_report.stage_beat*
 equiv-fix-find: eco-cluster synth-cluster-fix views-lane-eco
-	( $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find,$(CLUSTER_ECO_DIR)/6_final.v) > /dev/null 2>&1 ); \
-	  status=$$?; test $$status -eq 1 || { echo "equiv-fix-find: the ECO netlist gave exit $$status, not a difference"; exit 1; }
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); allowed = set(sys.argv[2:]); \
-	  "diagnosis" in report or sys.exit("equiv-fix-find: FAIL, the report lists no differing points (no diagnosis)"); \
-	  names = sorted({item["golden"].split("[")[0].split("$$")[0] for item in report["diagnosis"]["failing"]}); \
-	  print("equiv-fix-find: %d points differ, in %s" % (report["diagnosis"]["failing_found"], ", ".join(names))); \
-	  sys.exit(0 if names and set(names) <= allowed else "equiv-fix-find: FAIL, a differing point outside %s" % " ".join(sorted(allowed)))' \
-	  $(CLUSTER_FIX_DIR)/equiv_find/report.json $(FIX_FIND_POINTS)
+	( { $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find,$(CLUSTER_ECO_DIR)/6_final.v); } > /dev/null 2>&1 ); \
+	  status=$$?; test $$status -eq 1 || { echo "equiv-fix-find: FAIL, the ECO netlist gave exit $$status, not a difference"; exit 1; }
+	( { $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find_cut,$(CLUSTER_ECO_DIR)/6_final.v,$(FIX_FIND_CUT)); } > $(CLUSTER_FIX_DIR)/equiv_find_cut.log 2>&1 ); \
+	  status=$$?; test $$status -eq 0 || { tail -3 $(CLUSTER_FIX_DIR)/equiv_find_cut.log; echo "equiv-fix-find: FAIL, with $(FIX_FIND_CUT) cut the ECO netlist gave exit $$status, not equivalence"; exit 1; }
+	@echo "equiv-fix-find: the ECO netlist differs from the patched synthesis, and equals it with $(FIX_FIND_CUT) cut from both ($$(cat $(CLUSTER_FIX_DIR)/equiv_find_cut/cut.txt))"
+
+equiv-fix-find-bad: eco-cluster synth-cluster-fix views-lane-eco
+	( { $(call fix_equivalence,$(CLUSTER_FIX_DIR)/equiv_find_bad,$(CLUSTER_ECO_DIR)/6_final.v,$(FIX_FIND_CUT_BAD)); } > $(CLUSTER_FIX_DIR)/equiv_find_bad.log 2>&1 ); \
+	  status=$$?; test $$status -eq 1 || { tail -3 $(CLUSTER_FIX_DIR)/equiv_find_bad.log; echo "equiv-fix-find-bad: FAIL, with $(FIX_FIND_CUT_BAD) alone cut the ECO netlist gave exit $$status, not a difference"; exit 1; }
+	@echo "equiv-fix-find-bad: with $(FIX_FIND_CUT_BAD) alone cut, the ECO netlist still differs, as it must"
