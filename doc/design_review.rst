@@ -153,7 +153,7 @@ runs are in ``runs/``.
      - A netlist difference does not isolate a fix, because synthesis renumbers every combinational cell and the routed netlist carries repair buffers, hold cells and scan flops.
      - serious
      - Equivalence between the release netlist and the patched synthesis names the registers whose next state changed, the edit is written in those cones with the nearest spares, and the same check proves it.
-     - release 1.2's metal-only change (run 34): ``make equiv-fix-find`` fails the ECO netlist against the patched synthesis on 98 points, all in the report stage's beat register, which located the edit at the 8 ways' compare gates; ``make equiv-fix`` proves the fix netlist equal to the patched synthesis, and sign-off's equiv of ``cluster_fix`` proves it against the patched RTL (6 of 6 items)
+     - release 1.2's metal-only change (run 34): ``make equiv-fix-find`` fails the ECO netlist against the patched synthesis on 98 points, all in the report stage's beat register, which located the edit at the 8 ways' compare gates; ``make equiv-fix`` proves the fix netlist equal to the patched synthesis, and sign-off's equiv of ``cluster_fix`` proves it against the patched RTL (6 of 6 items); release 1.3 (run 46): ``make equiv-fix-find`` proves the ECO netlist equal to the patched synthesis once the report stage's ``stage_beat``, ``stage_push`` and ``stage_drop`` are cut from both, and finds a difference with ``stage_beat`` alone cut
    * - E5
      - Modules for dense units cannot be placed beside them before global placement, since the floorplan gives the units no region.
      - minor

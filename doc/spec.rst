@@ -589,8 +589,11 @@ the compare's use of the valid bit.
 The change is made in metal on the ECO revision's routed cluster
 (``eco/fix.tcl``, ``make fix-cluster``, ``build/cluster_fix``); the lanes stay
 the ECO lanes. Equivalence of the ECO netlist against the patched synthesis
-(``make equiv-fix-find``) fails on 98 points, all in the report stage's beat
-register (match and rule bits). Their cones meet each way's valid bit at one
+(``make equiv-fix-find``) fails, and holds once the report stage's staged beat
+and its push and drop flags (``stage_beat``, ``stage_push``, ``stage_drop``)
+are cut from both netlists, so the change lies in those registers' next state
+and nowhere else; in release 1.2 the equivalence tool listed 98 differing
+points there, in the beat's match and rule bits. Their cones meet each way's valid bit at one
 compare gate, which the script names (setup repair may swap a gate's equal
 inputs, so the pin is the one that the valid bit reaches). From release 1.3
 each such gate input takes::

@@ -197,3 +197,70 @@ but one.
 CI (``.ci/run``, empty HOME) passed on a clean clone of ``dbb7e55`` (run 42's
 record on ``9023ab0``) in 16 min 46 s, and on ``8c7bd1b`` (with the find
 check's changes) in 16 min 6 s (exit 0 both).
+
+Run 45: the release run of commit 19fc836
+-----------------------------------------
+
+A fresh clone of commit ``19fc836`` (run 43's code with the find check's two
+changes) beside the locked limits, with an empty ``build/`` and pytest
+installed, then ``make signoff SIGNOFF_ARGS=--release``. It took 226 minutes
+(13,564 s) and exited 2. It rebuilt the same five layouts (DEF checksums
+``352f6b93``, ``435bc63c``, ``13d795ea``, ``f7ecf5c0``, ``899ed673`` for lane,
+lane_eco, cluster, cluster_eco and cluster_fix, as in runs 40 and 43), and
+its verdicts are run 43's::
+
+    lane-final: SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lane-eco: SIGNOFF PASS lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    cluster-full: SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    cluster-eco: SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    cluster-fix: SIGNOFF PASS cluster_fix: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed in each (15, 15, 18, 18 and 18 items); ``frozen`` rerouted
+510 nets in the ECO cluster and 146 in the fix, as before. Every own step
+passed but one: the fix's model tests (49 passed), every check with its broken
+input, the targets of the three revisions, flat timing, ``equiv-fix``
+(EQUIVALENT) and the hand-off, whose timing gave 25 PASS, 15 NOTE and no FAIL
+of 40 items (the lane's hold at SS 28.0 ps, equal to sign-off; the closest
+item the fix's functional setup at SS, 17.0 against 17.9 ps).
+
+``equiv-fix-find`` failed as in run 43, with the check's own message::
+
+    equiv-fix-find: FAIL, the report lists no differing points (no diagnosis)
+
+The equivalence tool found the ECO netlist different (exit 1, at
+``m_axis_tvalid`` in frame 28, in 10.7 s) and listed no point. Twelve reruns
+of the same job on the same inputs (equal by checksum to run 43's) listed none
+either: at one thread, five reports held no list and one an empty list; at
+eight threads, all six held an empty list, with every point undecided. A budget
+of 1,200 s instead of 300 s changed nothing (11 s, empty list). So the list
+that the check read is not a result that the check can wait for.
+
+Run 46: the find check proves the place of the change
+-----------------------------------------------------
+
+The check now leaves the tool's list alone (commits ``9d4afcf`` and
+``7ff6946``). It runs the same job three times:
+
+==================================================  ====================  ===============================
+job (ECO netlist against the patched synthesis)     must end              run 46
+==================================================  ====================  ===============================
+whole netlists                                      exit 1, a difference  NOT-EQUIVALENT (exit 1), 12.0 s
+``stage_beat``, ``stage_push``, ``stage_drop`` cut  exit 0, proved        EQUIVALENT (exit 0), 5.9 s
+``stage_beat`` cut alone (``equiv-fix-find-bad``)   exit 1, a difference  NOT-EQUIVALENT (exit 1), 12.9 s
+==================================================  ====================  ===============================
+
+A cut removes the registers from both copies (156 cells from each) and ties the
+loads of their outputs low in both (156 nets each); the check fails when the
+two copies lose different cells, as it did on a trial cut that took spare
+module g00 too (156 against 169 cells). With the three registers cut, the
+designs are equal, so the change lies in those registers' next state and
+nowhere else; with the flags left in, they still differ, so the check can fail.
+Run 46 ran ``make equiv-fix-find equiv-fix-find-bad`` and ``make equiv-fix``
+(EQUIVALENT) in run 45's clone at ``7ff6946``, in 50 s; no release run has run
+the new check yet. With the spares taken out and registers paired, the tool's
+sweep found 98 points that seem to differ and none undecided, the count that
+release 1.2's run 34 listed in the beat register, but it names only some of
+them, so the check does not use it.
+
+CI (``.ci/run``, empty HOME) passed on a clean clone of ``7ff6946`` in 18 min
+57 s (exit 0), beside run 45's hand-off.

@@ -533,6 +533,28 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - 4,494 / 7,458
      - ``031-area-recovery.rst``
+   * - 45
+     - 19fc836
+     - both levels, three revisions
+     - release 1.3: make signoff --release on a clean clone, 226 min; the same five layouts; all five configurations SIGNOFF PASS; hand-off timing no miss of 40 items; equiv-fix-find failed again because the report held no list of differing points (none in 12 reruns either)
+     - +17.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 4,494 / 7,458
+     - ``032-release-1-3.rst``
+   * - 46
+     - 7ff6946
+     - cluster, ECO and fix revisions, run 45's build
+     - the new find check: the ECO netlist differs from the patched synthesis (exit 1), equals it with the report stage's three registers cut from both (exit 0), and differs with stage_beat alone cut (exit 1); equiv-fix EQUIVALENT; 50 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``032-release-1-3.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
