@@ -256,7 +256,9 @@ module g00 too (156 against 169 cells). With the three registers cut, the
 designs are equal, so the change lies in those registers' next state and
 nowhere else; with the flags left in, they still differ, so the check can fail.
 Run 46 ran ``make equiv-fix-find equiv-fix-find-bad`` and ``make equiv-fix``
-(EQUIVALENT) in run 45's clone at ``7ff6946``, in 50 s; no release run has run
+(EQUIVALENT) in run 45's clone at ``7ff6946``, in 50 s, and then ``make
+equiv-fix-find equiv-fix-find-bad`` eight times more, five at four threads and
+three at one: every run gave the same three verdicts. No release run has run
 the new check yet. With the spares taken out and registers paired, the tool's
 sweep found 98 points that seem to differ and none undecided, the count that
 release 1.2's run 34 listed in the beat register, but it names only some of
