@@ -266,3 +266,13 @@ them, so the check does not use it.
 
 CI (``.ci/run``, empty HOME) passed on a clean clone of ``7ff6946`` in 18 min
 57 s (exit 0), beside run 45's hand-off.
+
+Run 47: a release run of commit 7ff6946, ended
+----------------------------------------------
+
+A fresh clone of ``7ff6946`` beside the locked limits, then ``make signoff
+SIGNOFF_ARGS=--release``. It rebuilt the same five layouts (the DEF checksums
+above) and gave SIGNOFF PASS for lane (29 passed) and lane_eco (30 passed). It
+was ended 36 minutes in, during the three cluster sign-offs, because it could
+not have finished within the time that was left; it gave no cluster verdict
+and ran no own step.

@@ -555,6 +555,17 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - --
      - ``032-release-1-3.rst``
+   * - 47
+     - 7ff6946
+     - both levels, three revisions
+     - make signoff --release on a clean clone, ended after 36 min in the cluster sign-offs; the same five layouts; lane and lane_eco SIGNOFF PASS; no cluster verdict, no own step
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``032-release-1-3.rst``
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
