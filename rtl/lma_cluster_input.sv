@@ -63,11 +63,13 @@ module lma_cluster_input
   always_ff @(posedge pin_clk)
     pin_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
 
+  // A beat that moves at the edge that first samples rst_n low is discarded here,
+  // before the registered reset reaches the logic: port_enable is already low.
   always_ff @(posedge clk) begin
     if (reset)
       pin_valid <= 1'b0;
     else if (pin_load)
-      pin_valid <= s_axis_tvalid & s_axis_tready;
+      pin_valid <= s_axis_tvalid & s_axis_tready & port_enable;
   end
 
   // SKID REGISTER
