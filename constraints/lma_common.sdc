@@ -12,9 +12,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10% at every corner.
+# The SRAM macros have a typical view only, so they take 10% at every corner, on
+# their clock-to-output arcs and on the setup and hold checks of their inputs.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x*]
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
