@@ -50,13 +50,13 @@ Input stream
 
 ``s_axis_tuser`` fields:
 
-=========  ============  ========================================================
+=========  ============  ==================================================================
 bits       field         meaning
-=========  ============  ========================================================
-[15:0]     flow ID       copied into every report of the segment
+=========  ============  ==================================================================
+[15:0]     flow ID       copied into every report of the segment (ignored on configuration)
 [17:16]    lane          lane that scans a data beat (ignored on configuration)
 [18]       mark          1 for a configuration beat, 0 for a data beat
-=========  ============  ========================================================
+=========  ============  ==================================================================
 
 Data beats
 ~~~~~~~~~~
@@ -74,9 +74,15 @@ can take 4 more beats beyond every beat accepted so far. A source sends a beat
 for lane k only while it sees ``s_axis_lane_ready[k]`` high, and sends beats
 for other lanes while it is low. ``s_axis_tready`` falls only when the beat at
 the head of the input register slice cannot move on: its lane's FIFO is full,
-or a configuration packet is in progress. A source that ignores
-``s_axis_lane_ready`` is served correctly but can block every lane behind one
-full FIFO.
+or a configuration packet is in progress. A packet is in progress from its
+header until it has been applied, and a read packet until the last beat of its
+read-back has a place in the report stream. The report stream holds 5 beats,
+reports and read-back together, that have not left on ``m_axis_`` (the four
+entries of the report FIFO and the output register). A read packet therefore
+ends only after all but the last 5 beats of its read-back have left, and a
+stalled report stream holds ``s_axis_tready`` low behind it. A source that
+ignores ``s_axis_lane_ready`` is served correctly but can block every lane
+behind one full FIFO.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -103,27 +109,28 @@ bits       field        meaning
 [10:0]     address      first word, see below
 =========  ===========  =====================================================
 
-============  ==========  ===============================  ============================
-opcode        name        address                          data beats
-============  ==========  ===============================  ============================
-``0x1``       BLOOM_WR    {bank[2:0], word[7:0]}            one per word
-``0x2``       BLOOM_RD    {bank[2:0], word[7:0]}            none
-``0x3``       BYTES_WR    {half, way[1:0], set[7:0]}        two per word (bytes 0-7, then 8-15)
-``0x4``       BYTES_RD    {half, way[1:0], set[7:0]}        none
-``0x5``       META_WR     {half, set[7:0]} in bits [8:0]    one per word
-``0x6``       META_RD     {half, set[7:0]} in bits [8:0]    none
-``0x7``       SEED_WR     ignored                           one: [7:0] half 0, [15:8] half 1
-``0x8``       SEED_RD     ignored                           none
-other         none        ignored                           any, ignored
-============  ==========  ===============================  ============================
+============  ==========  ===================================================  ============================
+opcode        name        address                                              data beats
+============  ==========  ===================================================  ============================
+``0x1``       BLOOM_WR    {bank[2:0], word[7:0]}                               one per word
+``0x2``       BLOOM_RD    {bank[2:0], word[7:0]}                               none
+``0x3``       BYTES_WR    {half, way[1:0], set[7:0]}                           two per word (bytes 0-7, then 8-15)
+``0x4``       BYTES_RD    {half, way[1:0], set[7:0]}                           none
+``0x5``       META_WR     {half, set[7:0]} in bits [8:0], bits [10:9] ignored  one per word
+``0x6``       META_RD     {half, set[7:0]} in bits [8:0], bits [10:9] ignored  none
+``0x7``       SEED_WR     ignored                                              one: [7:0] half 0, [15:8] half 1
+``0x8``       SEED_RD     ignored                                              none
+other         none        ignored                                              any, ignored
+============  ==========  ===================================================  ============================
 
 A write packet writes one word for each data beat (each pair of beats for
 BYTES_WR; an unpaired last beat is dropped) at consecutive addresses from the
-header's address, wrapping within the address field. Writes ignore the count
-field and return nothing. A SEED_WR with several data beats writes each in
-turn, so the last one stands. A read packet carries only its header, and
-SEED_RD returns one data beat whatever its count. A packet with another opcode
-is consumed with no effect.
+header's address, wrapping within the address field (2,048 words for Bloom
+and bytes, 512 for metadata). Writes ignore the count field and return
+nothing. A SEED_WR with several data beats writes each in turn, so the last
+one stands. A read packet carries only its header and reads its count of words
+at consecutive addresses in the same way, and SEED_RD returns one data beat
+whatever its count. A packet with another opcode is consumed with no effect.
 
 A metadata word holds the four ways of one set of one half, way w in bits
 [16w+15:16w]:
@@ -268,8 +275,9 @@ before, and the read-back of the metadata word is the same in both.
 Order
 ~~~~~
 
-* The reports of one lane leave in position order. At one position they leave
-  by class (4, 6, 8), and for one candidate choice 0 before choice 1.
+* The reports of one lane leave in the order of their positions on the lane's
+  stream. At one position they leave by class (4, 6, 8), and for one candidate
+  choice 0 before choice 1.
 * The order between reports of different lanes is free.
 * Read-back is ordered against reports as the barrier says.
 * Identical probes of one position group (same bank, word and bit indices)
@@ -279,9 +287,10 @@ Reset
 -----
 
 ``rst_n`` is sampled at the west edge and reaches every register through 3
-register stages, so the logic is in reset from the third cycle after
-``rst_n`` is first sampled low until the third cycle after it is first sampled
-high. ``rst_n`` must stay low for at least 8 cycles. A shorter pulse is not
+register stages. Counting the cycle that follows a sampling edge as the first,
+the logic is in reset from the third cycle after ``rst_n`` is first sampled
+low, and the third cycle after it is first sampled high is the first cycle out
+of reset. ``rst_n`` must stay low for at least 8 cycles. A shorter pulse is not
 supported.
 
 * ``s_axis_tready``, ``s_axis_lane_ready`` and ``m_axis_tvalid`` are low from
@@ -291,11 +300,15 @@ supported.
   discarded, with every beat, position, candidate, report and packet in
   flight. A report beat that was offered in that cycle and not taken is
   withdrawn.
-* The tables and the seeds keep their contents.
-* In the first cycle after the logic leaves reset, ``s_axis_tready`` and every
-  ``s_axis_lane_ready`` bit are high, and a beat offered then is accepted and
-  scanned normally. A segment that was open at the reset is gone: its lane
-  takes the next beat for it as the start of a new segment.
+* The tables and the seeds keep their contents. Of a write packet that a reset
+  cuts, the words or seeds of its first beats, up to one accepted before the
+  edge that first samples ``rst_n`` low, may be written and nothing else, so
+  software sends the packet again.
+* In the first cycle out of reset, ``s_axis_tready`` and every
+  ``s_axis_lane_ready`` bit are high, and a beat offered in it moves at the
+  edge that ends it and is scanned normally. A segment that was open at the
+  reset is gone: its lane takes the next beat for it as the start of a new
+  segment.
 
 Scan
 ----
@@ -304,6 +317,11 @@ Scan
 chains, ``scan_in[i]`` to ``scan_out[i]``, whose flops invert on the way, since
 the kit's scan flop has an inverted output only. In functional mode
 ``scan_en`` must be 0. Until the chains are stitched, ``scan_out`` is tied low.
+
+A shift changes every flop, the seeds included, and can write the tables,
+because the SRAMs' enables come from flops that shift. After a shift the block
+is therefore reset as at power-up before functional use, and software writes
+the tables and both seeds again.
 
 Lane partition ports
 --------------------
