@@ -93,7 +93,8 @@ The spine runs west to east in the order of the data flow.
 * **Configuration decoder.** It implements the barrier of the interface note,
   with drain markers through every lane, and writes or reads the tables.
 * **Candidate arbiter.** One candidate buffer per lane and a round-robin grant
-  of one candidate per cycle.
+  of one candidate per cycle. A lane whose buffer holds a candidate is granted
+  before any other lane is granted twice.
 * **Verify pipeline.** Four set hashes (two halves by two choices), a lookup of
   one set in each half over all ten SRAMs, and an 8-way compare. A lookup with a
   match gives one report beat that carries every matching rule ID.
@@ -107,16 +108,26 @@ Bank queue depth
 ~~~~~~~~~~~~~~~~
 
 Six probes a cycle into eight banks load each bank at 0.75 reads a cycle, so a
-lane runs at 2 bytes a cycle only while no queue fills. The stall is decided
-from the occupancy of the cycle before, which costs about one entry of depth.
-The sustained rate of 7.2 bytes a cycle for the cluster needs every lane at 1.8
-or more, a stall share of at most 10%.
+lane runs at 2 bytes a cycle only while no queue fills. On a run of zero bytes
+the two windows of each class in a group are equal and merge, and the three
+classes address three different banks, so zero runs on all four lanes without
+a Bloom hit give the requirements' peak of 8 bytes a cycle. The stall is
+decided from the occupancy of the cycle before, which costs about one entry of
+depth. The sustained rate of 7.2 bytes a cycle for the cluster needs every lane
+at 1.8 or more, a stall share of at most 10%.
 
 A cycle-level simulation of one lane's probe path on random bytes
 (``python3 model/queue_sim.py``, 100,000 cycles) gives the rates below. The
 cluster column runs four lanes behind one source of 8 bytes a cycle that
 follows the registered ``s_axis_lane_ready``. It leaves out segment ends,
 scoreboard limits and hit traffic, which the bench's workload run measures.
+The workload loads 2,048 random literals of 4 to 16 bytes and sends 8,192
+random bytes a lane in segments of 64 to 1,500 bytes (the last of each lane
+cut to what remains), with 160 literals planted. Every beat is full except the
+last of a segment. The source takes the lanes in turn among those whose
+``s_axis_lane_ready`` it sees high, and ``m_axis_tready`` is always high. The
+rate is the data bytes over the cycles from the first data beat accepted to
+the last, inclusive.
 
 ====  ============  ==========  ===============
 D     lane B/cycle  lane stall  cluster B/cycle
@@ -192,8 +203,12 @@ Candidate-to-report latency
 
 The action engine keeps flow state for 8 cycles, so every report of a candidate
 must leave within 8 cycles of ``cand_valid`` at the lane port, without
-contention. Each beat carries all matching rule IDs of its lookup, so a
-candidate gives at most two beats.
+contention. Without contention means that the candidate is the only one at a
+lane port in its cycle, that the spine then holds no other candidate or report
+and no configuration packet is in progress, and that in the 8 cycles that
+follow no other candidate reaches a lane port and ``m_axis_tready`` stays high.
+Each beat carries all matching rule IDs of its lookup, so a candidate gives at
+most two beats.
 
 ========  ========================================================  ==========
 cycle     stage                                                     register
