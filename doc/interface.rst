@@ -301,9 +301,9 @@ supported.
   flight. A report beat that was offered in that cycle and not taken is
   withdrawn.
 * The tables and the seeds keep their contents. Of a write packet that a reset
-  cuts, the words or seeds of its first beats, up to one accepted before the
-  edge that first samples ``rst_n`` low, may be written and nothing else, so
-  software sends the packet again.
+  cuts, the words or seeds of some of its first beats that were accepted before
+  the edge that first samples ``rst_n`` low may be written, and nothing else,
+  so software sends the packet again.
 * In the first cycle out of reset, ``s_axis_tready`` and every
   ``s_axis_lane_ready`` bit are high, and a beat offered in it moves at the
   edge that ends it and is scanned normally. A segment that was open at the
