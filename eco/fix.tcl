@@ -32,26 +32,19 @@ foreach inst [$block getInsts] {
 # THE EDIT
 # Equivalence of the ECO netlist against the patched synthesis finds the report
 # register's match and rule bits changed. Their cones meet each way's valid bit
-# (meta_held bit 16w+15) at one compare gate, the pin below; the metadata read-back
-# takes the same flop through other gates and is left alone. The gate pin now gets
+# (meta_held bit 16w+15) at one compare gate; the metadata read-back takes the same
+# flop through other gates and is left alone. The gate pin now gets
 # the valid bit cleared when the length field (bits 16w+14 to 16w+11) is under 3:
 #   p = NAND2(l3_n, l2_n), q = NOR2(l1_n, l0_n), v = INV(valid_n),
 #   valid_n' = OAI22(p, q, v, 0)
 # where every input is at its flop's QN polarity (the _n names). Release 1.2 took the
 # length bits at true polarity, which the release 1.3 layout has only on a few loaded
 # INVx1 branches, and those taps broke the transition limit.
-# Setup repair may swap a gate's equivalent inputs, so each gate's pin is the one
-# that the valid bit reaches.
-set compare_gates {
-  0 0 _29435_
-  0 1 _29816_
-  0 2 _30036_
-  0 3 _30325_
-  1 0 _30393_
-  1 1 _30652_
-  1 2 _30893_
-  1 3 _31120_
-}
+# The compare gate is found by its fan-out: of the logic cells that the valid bit
+# reaches through buffers, it is the one whose cone ends on the report stage's
+# registers (a scan link to the next flop is passed over).
+# Synthesis numbers its cells afresh on every change of the RTL, and setup repair
+# may swap a gate's equivalent inputs, so no name or pin is written down.
 
 # Nets reached from a net through buffers, each with its polarity from the start.
 proc buffer_tree {net {polarity 0}} {
@@ -79,6 +72,33 @@ proc flop_output {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "fix: no register $name" }
   return [[$inst findITerm QN] getNet]
+}
+
+# Registers and macros that a cell's outputs reach through logic.
+proc cone_registers {inst} {
+  set seen [dict create [$inst getName] 1]
+  set queue [list $inst]
+  set registers {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set next [$iterm getInst]
+        if {[dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        set master [$next getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          lappend registers [$next getName]
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+    if {[dict size $seen] > 5000} { error "fix: the cone of [$inst getName] passes 5000 cells" }
+  }
+  return $registers
 }
 
 proc centre {inst} {
@@ -225,22 +245,26 @@ set touched {}
 set added_loads {}
 set held {}
 set changes {}
-foreach {half way gate} $compare_gates {
+foreach {half way} {0 0 0 1 0 2 0 3 1 0 1 1 1 2 1 3} {
   set base [expr {16 * $way}]
   set valid_flop "u_verify.gen_half\[$half\].meta_held\[[expr {$base + 15}]\]\$_DFF_P_"
-  set load [$block findInst $gate]
-  if {$load eq "NULL"} { error "fix: no compare gate $gate" }
-  set valid_tree [buffer_tree [flop_output $valid_flop]]
   set found {}
-  foreach iterm [$load getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $valid_tree [$iterm getNet]] >= 0} {
-      lappend found $iterm
+  foreach {net polarity} [buffer_tree [flop_output $valid_flop]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] isSequential]} continue
+      if {[lsearch -glob [cone_registers $inst] u_report.*] < 0} continue
+      lappend found $iterm $polarity
     }
   }
-  if {[llength $found] != 1} {
-    error "fix: $gate has [llength $found] inputs on the buffer tree of $valid_flop"
+  if {[llength $found] != 2} {
+    error "fix: [expr {[llength $found] / 2}] inputs on the buffer tree of $valid_flop reach the report stage"
   }
-  set load_term [lindex $found 0]
+  lassign $found load_term load_polarity
+  if {$load_polarity != 0} { error "fix: the compare input of $valid_flop is at Q polarity" }
+  set load [$load_term getInst]
+  set gate [$load getName]
   set pin [[$load_term getMTerm] getName]
   set valid_net [$load_term getNet]
   lassign [centre $load] x y
