@@ -42,7 +42,7 @@ flat-timing: $(CHECK_CLUSTER_SPEF)
 	  rm -f $(CHECKS_DIR)/flat/$$session.txt; \
 	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$${mode}$(CHECK_SDC_SUFFIX).sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
 	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/flat/$$session.log 2>&1 || status=1; \
-	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|insertion\|skew\|tap_min\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
+	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|sram_ps\|insertion\|skew\|tap_min\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
 	done; exit $$status
 
 # A 600 ps clock and a lane without its SPEF must each fail.

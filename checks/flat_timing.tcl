@@ -75,6 +75,17 @@ foreach {kind delay} {setup max hold min} {
   }
 }
 
+# SRAM INPUTS
+# The macros' own setup and hold checks, which the constraints derate by 10% at every
+# corner as they do the macros' delays.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+foreach {kind delay} {setup max hold min} {
+  with_output_to_variable text {report_checks -path_delay $delay -to $sram_inputs -format end -digits 1}
+  figure ${kind}_into_sram_ps [slack_of $text]
+  puts "flat $mode $corner: worst $kind path into an SRAM"
+  report_checks -path_delay $delay -to $sram_inputs -fields {slew cap} -digits 1
+}
+
 # FLAT INSERTION
 # Each sink's arrival is the mid-point of its early and late rising edge, as the flow
 # counts it, so the 5% derate itself is not taken as skew.
