@@ -331,7 +331,7 @@ def check_units(report, design, sizes, centres, units):
     lines = []
     worst = (2.0, None)
     for tag, prefix in units.items():
-        cells = [c for c in design["components"] if c["name"].startswith(prefix) and c["x"] is not None
+        cells = [c for c in design["components"] if c["name"].startswith(tuple(prefix.split("|"))) and c["x"] is not None
                  and not NOT_COUNTED.match(c["master"]) and not is_macro(c["master"])]
         if not cells:
             report.fail("units", tag, "no placed cell named %s*" % prefix)
@@ -440,7 +440,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the lane's abstract")
     parser.add_argument("--unit", action="append", default=[], metavar="TAG=PREFIX",
-                        help="a unit that must have its own module, by the name prefix of its cells")
+                        help="a unit that must have its own module, by the name prefixes of its cells, split by |")
     args = parser.parse_args()
 
     units = {}
