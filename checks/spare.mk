@@ -3,8 +3,8 @@
 SPARE_DIR = build/checks/spare
 SPARE_LANE_UNITS = --unit steer=u_steer. --unit scoreboard=u_scoreboard. \
   $(foreach bank,0 1 2 3 4 5 6 7,--unit 'queue$(bank)=gen_bank[$(bank)].u_queue.')
-SPARE_CLUSTER_UNITS = --unit arbiter=u_arbiter. --unit verify=u_verify. --unit report=u_report. --unit config=u_config. \
-  --unit 'compare=u_verify.gen_half[0].meta_held|u_verify.gen_half[1].meta_held'
+SPARE_CLUSTER_UNITS = --unit arbiter=u_arbiter. --unit 'verify=u_verify.gen_half[0].meta_held|u_verify.gen_half[1].meta_held' \
+  --unit report=u_report. --unit config=u_config.
 
 .PHONY: spare-reach-lane spare-reach-lane-final spare-reach-cluster spare-reach-bad
 

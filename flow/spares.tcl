@@ -252,13 +252,10 @@ proc spare_samples {} {
 }
 
 # UNITS
-# UNITS is a list of tag and register-name prefixes, split by |. A unit's module goes to
-# the free slot whose reach takes in the most of the unit's registers. The slots tried
-# are those nearest the 20 register positions whose own reach takes in the most. For a
-# compact unit that is its centre; the verify compare and the configuration decoder lie
-# in two groups on either side of the table, and their mean lies over the SRAMs. A
-# position over a macro's halo can leave its nearest slot 25 um away, out of reach of
-# its group.
+# UNITS is a list of tag and register-name prefixes, split by |. A unit's module goes
+# where its reach takes in the most of the unit's registers. For a compact unit that is its centre; the
+# verify compare and the configuration decoder lie in two groups on either side of the
+# table, and their mean lies over the SRAMs.
 proc spare_unit_centres {units reach_um} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
@@ -277,47 +274,34 @@ proc spare_unit_centres {units reach_um} {
     }
     if {[llength $points] == 0} { error "spares: no register of unit $tag ($prefix)" }
     set step [expr {max(1, [llength $points] / 300)}]
-    set candidates {}
+    set best {}
+    set best_count -1
     for {set index 0} {$index < [llength $points]} {incr index $step} {
       lassign [lindex $points $index] x y
-      lappend candidates [list [spare_reach_count $points $x $y $reach] $x $y]
+      set count 0
+      foreach point $points {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} { incr count }
+      }
+      if {$count > $best_count} {
+        set best [list $x $y]
+        set best_count $count
+      }
     }
-    set candidates [lrange [lsort -integer -decreasing -index 0 $candidates] 0 19]
-    dict set centres $tag [list $points $candidates $reach]
+    dict set centres $tag [list {*}$best [llength $points] $best_count]
   }
   return $centres
 }
 
-proc spare_reach_count {points x y reach} {
-  set count 0
-  foreach point $points {
-    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} { incr count }
-  }
-  return $count
-}
-
-# One module for each unit, in the best of its candidate slots.
+# One module at each unit's point.
 proc spare_units {centres} {
-  global spare_row_y spare_row_height
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [spare_width]
   spare_free_rows
   dict for {tag centre} $centres {
-    lassign $centre points candidates reach
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate count x y
-      lassign [spare_slot $x $y] index left
-      set slot_x [expr {$left + $width / 2}]
-      set slot_y [expr {[dict get $spare_row_y $index] + $spare_row_height}]
-      set near [spare_reach_count $points $slot_x $slot_y $reach]
-      if {$best eq {} || $near > [lindex $best 0]} { set best [list $near $count $x $y] }
-    }
-    lassign $best near count x y
+    lassign $centre x y count near
     set placed [spare_module $tag $x $y]
-    puts [format "spares: unit %s, best register position (%.1f, %.1f) um reaches %d of %d, module at (%.1f, %.1f) um reaches %d" \
-      $tag [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count [llength $points] \
-      [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}] $near]
+    puts [format "spares: unit %s, %d of %d registers within reach of (%.1f, %.1f) um, module at (%.1f, %.1f) um" \
+      $tag $near $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}]]
   }
 }
 

@@ -104,11 +104,10 @@ foreach term [$block getBTerms] {
 foreach net $chain_end_nets { $net setDoNotTouch 1 }
 global_placement -skip_initial_place -timing_driven -density 0.45 -keep_resize_below_overflow 0
 foreach net $chain_end_nets { $net setDoNotTouch 0 }
-# The compare gets a module of its own at the way metadata registers, where the
-# compare's valid and length bits meet its gates: the verify unit's densest place can
-# fall among its way-byte registers, up to 80 um away.
-set unit_centres [spare_unit_centres {arbiter u_arbiter. verify u_verify. report u_report. config u_config.
-  compare u_verify.gen_half[0].meta_held|u_verify.gen_half[1].meta_held} 23.5]
+# The verify unit's module stands at its compare, by the way metadata registers, where
+# the compare's valid and length bits meet its gates and where a compare fix lands.
+set unit_centres [spare_unit_centres {arbiter u_arbiter.
+  verify u_verify.gen_half[0].meta_held|u_verify.gen_half[1].meta_held report u_report. config u_config.} 23.5]
 spare_restore $first_placement
 spare_units $unit_centres
 source [file join [file dirname [info script]] .. scan_swap.tcl]
