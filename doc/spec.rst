@@ -32,7 +32,8 @@ test enable on ``scan_en``. The kit's SRAM behavioural model ORs each write into
 the old word and drives X while ``ce_in`` is low, so simulation uses our own
 models with plain writes (``sim/models``). The macros have a typical timing view
 only (218 ps clock to output, 50 ps setup and hold), so every figure that rests
-on them is an estimate, and timing derates them by 10%.
+on them is an estimate, and timing derates them by 10%, on their clock to
+output and on their setup and hold checks (55 ps each at every corner).
 
 Lane pipeline
 -------------
@@ -564,8 +565,13 @@ timing-driven placement. Timing-driven placement moved some units by 20 to
 before the modules are fixed. The trial keeps none of the placer's own repair,
 so it leaves the netlist as it found it. A unit's module goes to the register position
 whose reach takes in the most of the unit's registers. For a compact unit that
-is its centre. The verify compare and the configuration decoder lie in two
-groups on either side of the table, and their centroid lies over the SRAMs.
+is its centre. The configuration decoder lies in two groups on either side of
+the table, and its centroid lies over the SRAMs. The verify unit is its
+compare, named by the way metadata registers (``meta_held``), where each way's
+valid and length bits meet the compare gates. Its whole register set has its
+densest place among the way-byte registers between the table SRAMs, where no
+free slot for a module lies within reach, and a compare fix lands at the
+metadata registers.
 The spare-reach check asks that each unit's module, on the routed layout,
 reach at least 80% as many of the unit's registers as the best place would.
 
@@ -609,8 +615,10 @@ and its push and drop flags (``stage_beat``, ``stage_push``, ``stage_drop``)
 are cut from both netlists, so the change lies in those registers' next state
 and nowhere else; in release 1.2 the equivalence tool listed 98 differing
 points there, in the beat's match and rule bits. Their cones meet each way's valid bit at one
-compare gate, which the script names (setup repair may swap a gate's equal
-inputs, so the pin is the one that the valid bit reaches). From release 1.3
+compare gate, which the script finds as the one logic cell on the valid bit's
+buffer tree whose cone ends on the report stage's registers, since synthesis
+renumbers every cell with each RTL change and setup repair may swap a gate's
+equal inputs. From release 1.3
 each such gate input takes::
 
     valid_n' = OAI22(NAND2(l3_n, l2_n), NOR2(l1_n, l0_n), INV(valid_n), 0)
