@@ -479,9 +479,11 @@ module lma_cluster
   assign scan_out[19:16] = '0;
 
   // CHECKS
-  // A lone candidate that meets an empty spine and a ready sink has left every
-  // report beat on m_axis within 8 cycles of its cycle at the lane port, so the
-  // whole path is empty again in the ninth. Counting from cycle 0 at the port:
+  // A candidate that arrives alone, meets an empty spine with no configuration
+  // packet in progress, and then meets a ready sink has left every report beat on
+  // m_axis within 8 cycles of its cycle at the lane port, so its path is empty
+  // again in the ninth. A packet taken after the candidate does not hold it up:
+  // the decoder waits for the path to empty. Counting from cycle 0 at the port:
   //   1  spine register
   //   2  candidate buffer head, arbiter, set hashes
   //   3  first lookup reads the tables
@@ -495,11 +497,11 @@ module lma_cluster
   logic             calm;
 
   assign port_candidate = cand_valid & ~cand_drain;
-  assign path_empty = ~(|arriving) & pipeline_empty & report_empty & ~config_busy;
+  assign path_empty = ~(|arriving) & pipeline_empty & report_empty;
   assign calm = (port_candidate == '0) & m_axis_tready;
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    $past($onehot(port_candidate) & path_empty, 9)
+    $past($onehot(port_candidate) & path_empty & ~config_busy, 9)
     & $past(calm, 8) & $past(calm, 7) & $past(calm, 6) & $past(calm, 5)
     & $past(calm, 4) & $past(calm, 3) & $past(calm, 2) & $past(calm, 1)
     |-> path_empty);
