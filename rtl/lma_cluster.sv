@@ -500,7 +500,19 @@ module lma_cluster
   assign path_empty = ~(|arriving) & pipeline_empty & report_empty;
   assign calm = (port_candidate == '0) & m_axis_tready;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0)
     $past($onehot(port_candidate) & path_empty & ~config_busy, 9)
     & $past(calm, 8) & $past(calm, 7) & $past(calm, 6) & $past(calm, 5)
     & $past(calm, 4) & $past(calm, 3) & $past(calm, 2) & $past(calm, 1)

@@ -144,7 +144,19 @@ module lma_cluster_candidate
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) filled == (count != 4'd0));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) key_select == read_select);
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) filled == (count != 4'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) key_select == read_select);
 
 endmodule

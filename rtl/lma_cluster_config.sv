@@ -378,8 +378,20 @@ module lma_cluster_config
   end
 
   // CHECKS
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   // A configuration packet is contiguous on the stream, so while its data beats
   // are collected no data beat can stand at the head.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == COLLECT) & head_valid |-> head_mark);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) (state == COLLECT) & head_valid |-> head_mark);
 
 endmodule

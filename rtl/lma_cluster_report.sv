@@ -206,11 +206,23 @@ module lma_cluster_report (
   assign empty = (count == 3'd0) & ~stage_valid & ~m_axis_tvalid & ~readback_valid & ~readback_claimed;
 
   // CHECKS
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   // The select is all zero only before the first reset.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (output_select != '0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) (output_select != '0)
     |-> output_select == ((count != 3'd0) ? (DEPTH + 1)'(1) << read_pointer : (DEPTH + 1)'(1) << DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(push & (count == 3'(DEPTH))));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(report_valid & readback_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) ~(push & (count == 3'(DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) ~(report_valid & readback_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0) reserved <= 3'(DEPTH));
 
 endmodule

@@ -115,7 +115,19 @@ module lma_lane_input
   end
 
   // CHECKS
-  buffer_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!push || (level_q != (POINTER_BITS + 1)'(DEPTH))));
-  buffer_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!pop || head_valid));
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shifted_q <= 1'b0;
+    else if (scan_en)
+      shifted_q <= 1'b1;
+  end
+
+  buffer_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!push || (level_q != (POINTER_BITS + 1)'(DEPTH))));
+  buffer_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!pop || head_valid));
 
 endmodule

@@ -92,6 +92,18 @@ module lma_lane_output
   end
 
   // CHECKS
-  credit_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_q <= CREDIT_BITS'(CAND_DEPTH));
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shifted_q <= 1'b0;
+    else if (scan_en)
+      shifted_q <= 1'b1;
+  end
+
+  credit_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) credit_q <= CREDIT_BITS'(CAND_DEPTH));
 
 endmodule

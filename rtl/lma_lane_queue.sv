@@ -125,8 +125,20 @@ module lma_lane_queue
   assign free = free_q;
 
   // CHECKS
-  queue_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!accept || (FREE_BITS'(count) <= free_q)));
-  queue_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!pop || head_valid));
-  queue_target_count : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!accept || ($countones(target) == 32'(count))));
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shifted_q <= 1'b0;
+    else if (scan_en)
+      shifted_q <= 1'b1;
+  end
+
+  queue_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!accept || (FREE_BITS'(count) <= free_q)));
+  queue_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!pop || head_valid));
+  queue_target_count : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!accept || ($countones(target) == 32'(count))));
 
 endmodule

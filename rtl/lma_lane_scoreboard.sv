@@ -284,9 +284,21 @@ module lma_lane_scoreboard
   assign offer_context = newer ? context_pair[(CONTEXT_BYTES+1)*8-1:8] : context_pair[CONTEXT_BYTES*8-1:0];
 
   // CHECKS
-  slot_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!accept || !full));
-  context_lag : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!retire || (lag <= TAP_BITS'(LAG_MAX))));
-  head_tap_copy : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!head_busy || ((head_tap_q == head_tap) && (lag == tap_count - head_tap))));
-  slot_reuse : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!accept || ((busy_q & (SLOTS'(1) << allocate_pointer_q)) == '0)));
+  // A scan shift loads every register, frozen ones too, so the state keeps no invariant
+  // from the first shift cycle until the reset that must follow it, and the checks rest
+  // in that time. The flag has no load but the checks.
+  logic shifted_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      shifted_q <= 1'b0;
+    else if (scan_en)
+      shifted_q <= 1'b1;
+  end
+
+  slot_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!accept || !full));
+  context_lag : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!retire || (lag <= TAP_BITS'(LAG_MAX))));
+  head_tap_copy : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!head_busy || ((head_tap_q == head_tap) && (lag == tap_count - head_tap))));
+  slot_reuse : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0 || shifted_q !== 1'b0) (!accept || ((busy_q & (SLOTS'(1) << allocate_pointer_q)) == '0)));
 
 endmodule
