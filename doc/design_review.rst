@@ -63,7 +63,7 @@ runs are in ``runs/``.
      - A beat taken in the first cycle of reset was silently lost.
      - minor
      - Specified: that beat is discarded, and the ready outputs are low from the next cycle until the logic leaves reset.
-     - bench ``+test=reset_beat``
+     - bench ``+test=reset_beat``; ``+test=reset_config`` (the last beat of a META_WR, BLOOM_WR, BYTES_WR and SEED_WR packet moves at that edge, and the old word and seeds read back)
    * - R10
      - A port register on ``scan_en`` would become a scan flop.
      - minor
@@ -88,7 +88,7 @@ runs are in ``runs/``.
      - The 8-cycle latency fits only with a fall-through report FIFO.
      - minor
      - Fall-through report FIFO.
-     - latency assertion in ``rtl/lma_cluster.sv``, exercised by ``+test=config``
+     - latency assertion in ``rtl/lma_cluster.sv``, exercised by ``+test=config`` and by ``+test=packet_latency`` (a header of every opcode taken 16 to 31 cycles behind a candidate)
    * - S1
      - Fixed set hashes leave about one full literal set in 22 without a complete placement, whatever the matching.
      - serious
