@@ -242,7 +242,8 @@ Estimates
 ---------
 
 The SRAMs have a typical-corner view only. Sign-off and our own checks time
-them at every corner with that view and a 10% derate, so every figure on a path
+them at every corner with that view and a 10% derate on their delays and on
+their setup and hold checks (55 ps each), so every figure on a path
 into or out of an SRAM is an estimate, as are the SRAM clock-tap figures above,
 the block's power (163.2 mW at the workload, run 38) and its IR drop, in which
 the SRAMs count only their Liberty energy.
