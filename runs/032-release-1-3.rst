@@ -276,3 +276,48 @@ above) and gave SIGNOFF PASS for lane (29 passed) and lane_eco (30 passed). It
 was ended 36 minutes in, during the three cluster sign-offs, because it could
 not have finished within the time that was left; it gave no cluster verdict
 and ran no own step.
+
+Run 48: a release run of commit c3b9448, ended
+----------------------------------------------
+
+A fresh clone of ``c3b9448`` beside the locked limits, then ``make signoff
+SIGNOFF_ARGS=--release``. It rebuilt the same five layouts and gave SIGNOFF
+PASS for lane and lane_eco. Its cluster and cluster_eco sign-offs were then
+killed by the kernel for lack of memory (``Killed``, no verdict): each cluster
+sign-off holds about 7 GB, and three sign-offs of release 1.4's layouts were
+running beside its three. The run was stopped.
+
+Run 52: the release run of commit c3b9448
+-----------------------------------------
+
+A fresh clone of ``c3b9448`` beside the locked limits, with an empty
+``build/`` and pytest installed, then ``make signoff SIGNOFF_ARGS=--release``.
+It took 136 minutes (8,147 s) and exited 0. It rebuilt the layouts of runs
+40, 43 and 45 (DEF ``352f6b93``, ``435bc63c``, ``13d795ea``, ``f7ecf5c0`` and
+``899ed673``), and every configuration passed with the release bars and
+compared its figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cluster_fix: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own step passed, among them the fix's model tests (49 passed), flat
+timing and the targets of the three revisions, the ECO touch counts (lane 231,
+cluster 113, fix 0), ``equiv-fix`` (EQUIVALENT), the find check and its broken
+cut::
+
+    equiv-fix-find: the ECO netlist differs from the patched synthesis, and equals it with
+      u_report.stage_beat* u_report.stage_push* u_report.stage_drop* cut from both (golden 156
+      cells removed, 156 nets that they drove tied low; candidate 156 cells removed, 156 nets
+      that they drove tied low)
+    equiv-fix-find-bad: with u_report.stage_beat* alone cut, the ECO netlist still differs, as it must
+
+and the hand-off, whose timing gave 25 pass, 15 listed and no miss of 40
+items (the fix revision's setup at SS 17.0 against 17.9 ps, the closest).
+Release 1.3 is signed off at ``c3b9448``. Other runs shared the machine
+throughout: the working copy's own checks and sign-offs of release 1.4's
+layouts (the two lanes, then one cluster configuration beside its cluster
+sign-offs and two more after them, each marked first for the kernel to end),
+and CI of ``126d753``.
