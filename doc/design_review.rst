@@ -78,7 +78,7 @@ runs are in ``runs/``.
      - A 40 ps early SRAM tap cannot meet the 55 ps derated hold at FF.
      - serious
      - Early tap of at most 30 ps at SS plus hold cells on the SRAM inputs.
-     - run 3 (lane: taps 8 to 15 ps early, hold into SRAMs +21.3 ps at FF); run 9 (cluster: three table SRAMs 33 to 37 ps early, still open)
+     - run 3 (lane: taps 8 to 15 ps early, hold into SRAMs +21.3 ps at FF); run 9 (cluster: three table SRAMs 33 to 37 ps early, still open); run 51, release 1.4, with the SRAM checks derated to 55 ps: hold into the SRAM inputs +17.4 ps at FF in the base revision and +12.4 ps in the ECO and fix revisions, setup +52.1 ps at SS, earliest tap 15.2 ps ahead at SS (flat timing)
    * - R13
      - Spine capture registers clocked after the lane's port flops fail hold at 10 ps for about 944 bits, over the ECO allowance.
      - serious

@@ -352,7 +352,10 @@ used.
 The macros need 55 ps of hold after derating at every corner, and tree delay
 at FF is about half that at SS. We allow an early SRAM tap of at most 30 ps at
 SS, counted in the skew, and hold cells on the SRAM inputs for the rest,
-counted in the hold-buffer share.
+counted in the hold-buffer share. On release 1.4's layouts (run 51, flat
+timing) the SRAM inputs keep 17.4 ps of hold at FF in the base revision and
+12.4 ps in the ECO and fix revisions, 52.1 ps of setup at SS, and the earliest
+tap is 15.2 ps ahead at SS.
 
 Power
 -----

@@ -139,6 +139,35 @@ Run 51 misses the area recovery's target for spine hold cells on scan links:
 pessimism removal, on a tree that differs from release 1.3's (flat skew 51.6
 against 68.2 ps). Nothing was changed for it.
 
+Run 53: sign-off of run 51's layouts with the new tests
+-------------------------------------------------------
+
+The working copy at ``2e699bf`` (the tests merged; synthesis gives the same
+netlists, so run 51's layouts stand), each configuration with ``--record``,
+which writes ``runs/signoff.csv`` instead of comparing with it::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster_fix: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=============  ============  ===========  =================  ==========  =======
+configuration  setup SS, ps  hold FF, ps  data slew SS, ps   power, mW   IR drop
+=============  ============  ===========  =================  ==========  =======
+lane           +57.1         +12.7        133.5              31.00       0.28%
+lane_eco       +57.1         +7.7         113.1              31.00       0.28%
+cluster        +24.3         +11.7        126.8              163.5       1.19%
+cluster_eco    +24.3         +6.2         107.2              163.5       1.19%
+cluster_fix    +24.9         +8.1         107.2              163.5       1.19%
+=============  ============  ===========  =================  ==========  =======
+
+``make targets``, ``targets-eco`` and ``targets-fix`` then passed on these
+reports (IR drop 1.47% in all; SLVT lane 4.1%, cluster 7.7%; hold buffers lane
+0.89%, cluster 2.68% of cell area). CI (``.ci/run``, empty HOME) passed on a
+clean clone of ``126d753`` in 20 min 21 s. No release run of these layouts has
+been made.
+
 Release runs
 ------------
 

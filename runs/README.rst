@@ -566,6 +566,73 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - --
      - --
      - ``032-release-1-3.rst``
+   * - 48
+     - c3b9448
+     - both levels, three revisions
+     - make signoff --release on a clean clone; lane and lane_eco SIGNOFF PASS; cluster and cluster_eco sign-offs killed for lack of memory; stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``032-release-1-3.rst``
+   * - 49
+     - 39a7a63, b3869f1
+     - both levels, three revisions
+     - release 1.4's RTL and constraints laid out; the fix stage stopped on renamed gates, then left 16 nets over 108 ps
+     - -20.9 (fix, flow)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``033-reset-edge-and-sram-checks.rst``
+   * - 50
+     - 68255c6
+     - cluster, three revisions
+     - a fifth unit spare module at the compare; fix clean, verify unit's spare reach 79%; sign-off timing of the base only
+     - +12.1
+     - 0
+     - +14.0
+     - --
+     - --
+     - --
+     - ``033-reset-edge-and-sram-checks.rst``
+   * - 51
+     - d3da8e9
+     - both levels, three revisions
+     - release 1.4's layouts: the verify unit's module at its compare; spare reach passes, fix clean; own checks
+     - +5.0 (flat)
+     - 0
+     - +12.0 (flat)
+     - --
+     - --
+     - lane 4,523.4, spine 7,584.0
+     - ``033-reset-edge-and-sram-checks.rst``
+   * - 52
+     - c3b9448
+     - both levels, three revisions
+     - make signoff --release on a clean clone, 136 min, exit 0; release 1.3's layouts; all five SIGNOFF PASS and every own step
+     - +17.7
+     - 0
+     - +12.9
+     - --
+     - clean
+     - lane 4,494.1, spine 7,457.5
+     - ``032-release-1-3.rst``
+   * - 53
+     - 2e699bf
+     - both levels, three revisions
+     - sign-off with --record in the working copy on run 51's layouts, with the new tests: all five SIGNOFF PASS (lane 28, lane_eco 29, cluster 29, cluster_eco 30, cluster_fix 30 passed; record written)
+     - +24.3
+     - 0
+     - +11.7
+     - --
+     - clean
+     - lane 4,523.4
+     - ``033-reset-edge-and-sram-checks.rst``
+
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
 KLayout deck on 100 of 247 windows; run 9's is the router's count, and the
