@@ -118,7 +118,7 @@ signoff-ci-cluster:
 
 ci: test-model signoff-ci-lane signoff-ci-cluster place-lane early-lane early-cluster \
     check-floorplan-lane check-floorplan-bad spare-reach-lane spare-reach-bad equiv-lane equiv-cluster-bad sim-checks xcheck-bad scan-lane-bad contiguity-bad \
-    context-lag-bad bench-bad test-model-fix bench-fix bench-fix-bad
+    context-lag-bad latency-bad bench-bad test-model-fix bench-fix bench-fix-bad
 
 # EQUIVALENCE
 include tools/equiv.mk

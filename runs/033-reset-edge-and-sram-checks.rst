@@ -57,7 +57,9 @@ runs; ``designs/cluster_fix.json`` mirrors the cluster's, and the fix's bench
 patch took new context only. Sign-off's design, bench, coverage and mutants
 checks passed on both levels with ``--only`` (mutants: two survivors in the
 cluster and one in the lane, the ones the README lists). The broken copy that
-delays reports was made by hand and has no make target.
+delays reports is now ``make latency-bad``, part of ``make ci``: with every
+lookup's result handed to the report stage two cycles late, the check fired
+201 times in ``barrier+packet_latency`` while the bench passed.
 
 Layouts
 -------

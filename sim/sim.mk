@@ -62,6 +62,37 @@ context-lag-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'Scope: .*context_lag' $(CONTEXT_LAG_BAD)/lane.log; then \
 	    echo "context-lag-bad: the assertion did not fire, see $(CONTEXT_LAG_BAD)/lane.log"; exit 1; fi
 
+# CANDIDATE LATENCY
+# The cluster's latency check must fire on a copy of the RTL that hands every lookup's
+# result to the report stage two cycles late, with its data intact, while the bench's
+# own checks of the reports still pass.
+LATENCY_BAD = $(SIM_CHECK_DIR)/latency_bad
+
+.PHONY: latency-bad
+
+latency-bad:
+	rm -rf $(LATENCY_BAD) && mkdir -p $(LATENCY_BAD) && cp -r rtl $(LATENCY_BAD)/rtl
+	sed -i -e '/^  \/\/ REPORT OUTPUT$$/i\
+  logic [1:0] late_valid;\
+  logic [1:0] late_match;\
+  logic [1:0][63:0] late_data;\
+  logic [1:0][87:0] late_rules;\
+  always_ff @(posedge clk) begin\
+    late_valid <= {late_valid[0], report_valid};\
+    late_match <= {late_match[0], report_match};\
+    late_data <= {late_data[0], report_data};\
+    late_rules <= {late_rules[0], report_rules};\
+  end' \
+	  -e '/lma_cluster_report u_report (/,/);/ s/^    \.report_\(valid\|match\|data\|rules\)\( *\)(report_[a-z]*),$$/    .report_\1\2(late_\1[1]),/' \
+	  $(LATENCY_BAD)/rtl/lma_cluster.sv
+	test $$(grep -c '(late_[a-z]*\[1\])' $(LATENCY_BAD)/rtl/lma_cluster.sv) -eq 4
+	$(call simulate,lma_cluster_tb,$(LATENCY_BAD)/cluster.log,$(addprefix $(LATENCY_BAD)/,$(CLUSTER_FILES)) \
+	  sim/models/fakeram_256x64.v sim/models/fakeram_256x128.v sim/models/ICGx1_ASAP7_75t_R.v tb/lma_cluster_tb.sv +test=barrier+packet_latency); \
+	  status=$$?; fired=$$(grep -c '$(LATENCY_BAD)/rtl/lma_cluster.sv:[0-9]*:' $(LATENCY_BAD)/cluster.log); \
+	  echo "latency-bad: the latency check fired $$fired times on reports two cycles late"; \
+	  if [ $$status -eq 0 ] || [ $$fired -eq 0 ]; then \
+	    echo "latency-bad: the check did not fire, see $(LATENCY_BAD)/cluster.log"; exit 1; fi
+
 # SCAN SHIFT
 # The placed lane netlist with its chains stitched. The shift runs even where the
 # tracer fails, and both must pass.
