@@ -166,9 +166,9 @@ cluster_fix    +24.9         +8.1         107.2              163.5       1.19%
 
 ``make targets``, ``targets-eco`` and ``targets-fix`` then passed on these
 reports (IR drop 1.47% in all; SLVT lane 4.1%, cluster 7.7%; hold buffers lane
-0.89%, cluster 2.68% of cell area). CI (``.ci/run``, empty HOME) passed on a
-clean clone of ``126d753`` in 20 min 21 s. No release run of these layouts has
-been made.
+0.89%, cluster 2.68% of cell area). CI (``.ci/run``, empty HOME) passed on
+clean clones of ``126d753`` in 20 min 21 s and of ``fb89386`` (with ``make
+latency-bad``) in 13 min 32 s. No release run of these layouts has been made.
 
 Release runs
 ------------
