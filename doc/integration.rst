@@ -83,18 +83,18 @@ A single tree inside the block drives every flop and SRAM of the spine and
 every lane's clock pin, and the lanes' own trees continue from there. The block
 has no clock gates that the chip must control; its own gates are held open in
 test by ``scan_en``. Each lane's clock pin has two buffers of its own after the
-tree, so the lanes' flops are clocked about 19 ps (FF) to 32 ps (SS) later than
-the tree alone would clock them. Insertion delay, from the ``clk`` pin to the
+tree, so the lanes' flops are clocked 16.5 to 18.5 ps (FF) and 30.3 to 31.2 ps
+(SS) later than the tree alone would clock them. Insertion delay, from the ``clk`` pin to the
 registers, measured flat over every flop and SRAM of the block with the lanes
-linked in (``make flat-timing``, release 1.3 layouts, run 38; the three
+linked in (``make flat-timing``, release 1.4 layouts, run 54; the three
 revisions have the same tree):
 
 ======  ==============  ==============  ==========  ===============
 corner  earliest, ps    latest, ps      skew, ps    SRAM taps, ps
 ======  ==============  ==============  ==========  ===============
-SS      349.7           417.9           68.2        -18.3 or later
-TT      262.5           317.2           54.7        -6.7 or later
-FF      210.4           261.3           50.9        -3.9 or later
+SS      382.4           434.0           51.6        -15.2 or later
+TT      287.0           326.7           39.7        -7.2 or later
+FF      232.9           269.1           36.2        -4.7 or later
 ======  ==============  ==============  ==========  ===============
 
 The Liberty models carry this latency in their arcs, so the chip's tree need
@@ -117,8 +117,8 @@ bumps: three feed points over 14 um of a strap, every 50 um up the die, on the
 VDD straps at x = 8.28 + 43.2k um and the VSS straps at x = 26.68 + 43.2k um
 (the cluster's sign-off configuration lists every point). Under that
 feed the cluster took 1.19% of the supply and the lane inside it 0.28%, 1.47%
-in all, against a share of 1.5% for each level and 3% for the block (run 38,
-release 1.3).
+in all, against a share of 1.5% for each level and 3% for the block (run 54,
+release 1.4).
 A chip feed that is sparser than this needs its own drop analysis.
 
 Scan
@@ -162,15 +162,15 @@ is the mean over the registers on sign-off's own extraction of the layout.
 Setup counts from the late arrival and hold from the early one, at inputs and
 outputs alike: an input arrives its budget after the clock, and an output is
 required its budget before the next clock. In the cluster they are as below
-(base revision, ``make handoff-cluster``, run 40; the ECO and fix
-revisions' are within 0.01 ps).
+(base revision, ``make handoff-cluster``, run 54, release 1.4; the ECO
+revision's are within 0.01 ps and the fix revision's within 0.04 ps).
 
 ======  =========  ========  ========
 corner  early, ps  late, ps  mean, ps
 ======  =========  ========  ========
-SS      337.2      398.7     368.0
-TT      252.0      295.7     273.8
-FF      204.5      238.6     221.5
+SS      365.2      431.5     398.4
+TT      273.5      320.8     297.1
+FF      222.6      259.3     241.0
 ======  =========  ========  ========
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints,
@@ -193,12 +193,12 @@ The numbers give the same check as the reference register. ``make handoff``
 times every mode at SS and FF twice in sign-off's own timer on sign-off's
 extraction, once with the project's constraints and once with the hand-off
 file with the register's arrival put in for the mean. Every port of both
-levels and both revisions had the same setup and hold slack in both. With the
-mean itself, port paths move by the register's distance from the mean, at
-most 1.3 ps (the lane at SS). In the cluster at SS, 20 registers lie within
-5 fs of the mean while their late arrivals spread over 3.5 ps, so sign-off
-picks a different register in the base and ECO clusters although their trees
-are the same. The layout tool's timer reads a reference pin on outputs
+levels and all three revisions had the same setup and hold slack in both
+(run 54). With the mean itself, port paths move by the register's distance
+from the mean; on release 1.3's layouts that was at most 1.3 ps (the lane at
+SS), and in the cluster at SS 20 registers lay within 5 fs of the mean while
+their late arrivals spread over 3.5 ps, so sign-off may pick a different
+register in the base and ECO clusters although their trees are the same. The layout tool's timer reads a reference pin on outputs
 otherwise (early arrival and reconvergence credit for setup), so the
 comparison is not made in it.
 
@@ -209,14 +209,19 @@ hold at every mode and corner, and its functional setup at SS, within 1 ps
 either way; setup at FF and in shift mode is listed only, since sign-off reads
 the kit's clock gates without their enable conditions. The session times a
 gate's inputs one by one, as sign-off does (the timing tool's hook in
-``tools/``). On release 1.3's layouts (runs 42 and 43, with the same figures):
+``tools/``). On release 1.4's layouts (run 54, the release run), 25 of the
+40 items pass and the 15 setup items at FF and in shift mode are listed, with
+none failed:
 
 * The lanes read sign-off's hold exactly at both corners and in both modes
-  (base 28.0 ps at SS and 11.3 ps at FF, ECO 23.0 and 6.3 ps), and functional
-  setup at SS 0.1 ps lower (+39.9 against +40.0 ps).
-* The clusters give hold within 0.1 ps and functional setup at SS within
-  0.1 ps in the base and ECO revisions (+17.6 against +17.7 and +17.6 ps),
-  and 0.9 ps lower in the fix revision (+17.0 against +17.9 ps).
+  (base 32.2 ps at SS and 12.7 ps at FF, ECO 27.2 and 7.7 ps), and functional
+  setup at SS 0.1 ps lower (+56.9 against +57.1 ps).
+* The clusters give hold at SS within 0.1 ps in all three revisions. Hold at
+  FF reads 0.4 ps higher in the base (12.1 against 11.7 ps), 0.9 ps higher in
+  the ECO revision (7.1 against 6.2 ps) and 0.9 ps lower in the fix revision
+  (7.2 against 8.1 ps). Functional setup at SS reads +25.0, +24.9 and
+  +24.8 ps against sign-off's +24.3, +24.3 and +24.9 ps. The largest
+  difference of a checked item is 0.9 ps, inside the 1 ps allowed.
 
 Up to run 40 the hand-off SPEF was the layout tool's extraction, which puts
 more load on long wires than sign-off's: on it setup read up to 12 ps lower
@@ -245,7 +250,7 @@ The SRAMs have a typical-corner view only. Sign-off and our own checks time
 them at every corner with that view and a 10% derate on their delays and on
 their setup and hold checks (55 ps each), so every figure on a path
 into or out of an SRAM is an estimate, as are the SRAM clock-tap figures above,
-the block's power (163.2 mW at the workload, run 38) and its IR drop, in which
+the block's power (163.5 mW at the workload, run 54) and its IR drop, in which
 the SRAMs count only their Liberty energy.
 
 Revisions
@@ -258,8 +263,8 @@ They are part of the netlist and the views; a chip flow must keep them.
 
 The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
 data transition limit from 160 to 120 ps. Its layouts are the base layouts
-with repair buffers added: 231 in each lane and 113 in the spine (release
-1.3), none of the base instances moved or resized, and no SRAM, lane, pin,
+with repair buffers added: 208 in each lane and 118 in the spine (release
+1.4), none of the base instances moved or resized, and no SRAM, lane, pin,
 outline or clock-tree change (``make eco-touch``; sign-off's frozen check agrees at both levels).
 Both revisions are equivalent register by register. Use the ECO revision's views with the ECO
 constraints and the base revision's with the base ones; the two cannot be
@@ -270,18 +275,19 @@ figure                             base                    ECO
 =================================  ======================  ======================
 hold uncertainty                   5 ps                    10 ps
 data transition limit              160 ps                  120 ps
-added instances                    --                      lane 231, cluster 113
+added instances                    --                      lane 208, cluster 118
 =================================  ======================  ======================
 
 Release 1.2 adds the fix revision of the cluster, ``build/handoff/fix/cluster``,
 built on the ECO revision with the ECO lanes and the ECO constraints. It
 changes one behaviour: a valid table way whose length field gives L of 1 to 3
 never matches (interface note, Matching). The change is in the wiring alone.
-No cell is added, removed, moved or resized. In release 1.3, 32 spare gates
-and 7 spare buffers of 8 spine modules are wired in, and four registers of the
-table's length fields drive a spare buffer alone, which takes their 11 old
-loads (``runs/cluster_fix_changes.rst``); release 1.2 used 32 gates and 2
-buffers of 9 modules.
+No cell is added, removed, moved or resized. In release 1.4, 32 spare gates
+and 8 spare buffers of 9 spine modules are wired in, and each spare buffer
+drives one load that the edit added, so no register's old loads move
+(``runs/cluster_fix_changes.rst``); release 1.3 used 32 gates and 7 buffers
+of 8 modules, with four registers' 11 old loads on their buffers, and release
+1.2 32 gates and 2 buffers of 9 modules.
 Pins, outline, grid, clock tree and every mask below the wiring are those of
 the ECO revision, so a chip that holds the ECO revision takes the fix as a
 change of its wiring masks only. Its views replace the ECO cluster's; the

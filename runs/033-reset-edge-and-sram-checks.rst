@@ -168,7 +168,7 @@ cluster_fix    +24.9         +8.1         107.2              163.5       1.19%
 reports (IR drop 1.47% in all; SLVT lane 4.1%, cluster 7.7%; hold buffers lane
 0.89%, cluster 2.68% of cell area). CI (``.ci/run``, empty HOME) passed on
 clean clones of ``126d753`` in 20 min 21 s and of ``fb89386`` (with ``make
-latency-bad``) in 13 min 32 s. No release run of these layouts has been made.
+latency-bad``) in 13 min 32 s.
 
 Release runs
 ------------
@@ -179,3 +179,52 @@ kernel for lack of memory (about 7 GB each) while run 51's three cluster
 sign-offs shared the machine, and the run was stopped. Run 52 repeats it, with
 the working copy's runs held to two cluster sign-offs beside it and marked
 first for the kernel to end.
+
+Run 54: release run of release 1.4
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ``96c9fd0`` beside
+the locked limits, with an empty ``build/``, pytest installed and nothing else
+running on the machine. It took 121 min 31 s and exited 0. It rebuilt run
+51's layouts: the DEF checksums (first eight digits of the MD5) are lane
+``88e96a6b``, lane_eco ``d3151189``, cluster ``0c15ef7a``, cluster_eco
+``897c45af`` and cluster_fix ``998409f9``, equal to run 51's. Each
+configuration compared its figures with run 53's record::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cluster_fix: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed 15 of 15 items at the lanes and 18 of 18 at the clusters;
+``frozen`` passed 6 of 6 items at the ECO revisions and 7 of 7 at the fix.
+Every sign-off figure of the table above came out the same. Every own step of
+the release run passed, each check on its broken input among them:
+
+* Flat timing, base / ECO / fix: setup at SS +5.0 / +5.1 / +5.3 ps, hold at FF
+  +12.0 / +7.0 / +7.0 ps; SRAM inputs hold at FF +17.4 / +12.4 / +12.4 ps and
+  setup at SS +52.1 ps. Clock at SS: insertion 382.4 to 434.0 ps, skew
+  51.6 ps, earliest SRAM tap -15.2 ps; at TT 287.0 to 326.7 ps (39.7 ps); at FF
+  232.9 to 269.1 ps (36.2 ps).
+* Targets of the three revisions: PASS (IR drop 1.47% in all; SLVT lane 4.1%,
+  cluster 7.7%; hold buffers lane 0.89%, cluster 2.68% of cell area in the
+  base).
+* ECO touch: lane 208 added (0.80%), cluster 118 (0.30%), none removed,
+  resized or moved; its broken inputs failed.
+* ``equiv-eco`` of both levels EQUIVALENT; ``equiv-fix`` EQUIVALENT;
+  ``equiv-fix-find`` differs whole and is equal with the report stage's three
+  registers cut (156 cells from each copy); ``equiv-fix-find-bad`` still
+  differs.
+* Spare reach: lane worst 22.1 um, spine 22.5 um (at most 25 um).
+* Hold classes: lane 622 cells, 84 on scan links (69 links padded); spine
+  3,354 cells, 1,218 on scan links (862 links padded, median skew 16.6 ps
+  after pessimism removal).
+* Hand-off: 25 of 40 items pass and 15 are listed (setup at FF and in shift
+  mode), none failed. The closest are the clusters' hold at FF, 0.9 ps from
+  sign-off's in the ECO and fix revisions (7.1 against 6.2 ps and 7.2 against
+  8.1 ps). The clusters' SDCs give the clock at 365.2 / 431.5 ps (SS), 273.5 /
+  320.8 ps (TT) and 222.6 / 259.3 ps (FF), early / late.
+
+The placement pictures ``lane_place.png`` and ``cluster_place.png`` are drawn
+from run 54's placed databases with the flow's picture scripts.

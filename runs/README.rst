@@ -632,6 +632,17 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - clean
      - lane 4,523.4
      - ``033-reset-edge-and-sram-checks.rst``
+   * - 54
+     - 96c9fd0
+     - both levels, three revisions
+     - make signoff --release on a clean clone, 122 min, exit 0; run 51's layouts rebuilt (equal DEFs); all five SIGNOFF PASS with record compared, and every own step; release 1.4 signed off
+     - +24.3
+     - 0
+     - +11.7
+     - --
+     - clean
+     - lane 4,523.4, spine 7,584.0
+     - ``033-reset-edge-and-sram-checks.rst``
 
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
