@@ -219,7 +219,9 @@ the release run passed, each check on its broken input among them:
 * Spare reach: lane worst 22.1 um, spine 22.5 um (at most 25 um).
 * Hold classes: lane 622 cells, 84 on scan links (69 links padded); spine
   3,354 cells, 1,218 on scan links (862 links padded, median skew 16.6 ps
-  after pessimism removal).
+  after pessimism removal). The worst path through each spine scan-link hold
+  cell has a median slack of +10.5 ps with the path's hold cells taken out and
+  +40.0 ps with them.
 * Hand-off: 25 of 40 items pass and 15 are listed (setup at FF and in shift
   mode), none failed. The closest are the clusters' hold at FF, 0.9 ps from
   sign-off's in the ECO and fix revisions (7.1 against 6.2 ps and 7.2 against
@@ -227,4 +229,6 @@ the release run passed, each check on its broken input among them:
   320.8 ps (TT) and 222.6 / 259.3 ps (FF), early / late.
 
 The placement pictures ``lane_place.png`` and ``cluster_place.png`` are drawn
-from run 54's placed databases with the flow's picture scripts.
+from run 54's placed databases with the flow's picture scripts. CI
+(``.ci/run``, empty HOME) passed on a clean clone of ``4a69541``, which adds
+these records, in 13 min 17 s.
