@@ -221,7 +221,9 @@ the release run passed, each check on its broken input among them:
   3,354 cells, 1,218 on scan links (862 links padded, median skew 16.6 ps
   after pessimism removal). The worst path through each spine scan-link hold
   cell has a median slack of +10.5 ps with the path's hold cells taken out and
-  +40.0 ps with them.
+  +40.0 ps with them; by the check's listing, 1,068 of the 1,218 lie on paths
+  that keep 0 ps or more without them and 883 on paths that keep +5 ps or
+  more (2,685 of the spine's 3,354 hold cells).
 * Hand-off: 25 of 40 items pass and 15 are listed (setup at FF and in shift
   mode), none failed. The closest are the clusters' hold at FF, 0.9 ps from
   sign-off's in the ECO and fix revisions (7.1 against 6.2 ps and 7.2 against
