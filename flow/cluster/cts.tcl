@@ -122,6 +122,124 @@ foreach inst $srams {
   puts [format "sram tap: %s from %s, %.1f um away, %+.1f ps from the mean at SS" [$inst getName] [$chosen getName] \
     [expr {$best_distance / double($dbu)}] $best_offset]
 }
+
+# TAP NET LOADS
+# A tap adds its driver's input and a wire to a net of the tree, whose other loads are
+# buffers and clock gates under the SDC's 70 ps clock-path slew limit. Where the taps
+# take a net's worst load over 60 ps at SS on the placement estimate, which leaves 10 ps
+# for the routes, they move to a copy of the net's driver on the same input, placed
+# among them, so that they keep about the arrival that chose them. A copy
+# whose own net is still over the bound gives its east half to another copy, for at
+# most three rounds.
+set tap_slew_bound 60.0
+proc load_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc tap_inputs {net} {
+  set inputs {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match sram_clkbuf_* [[$term getInst] getName]]} { lappend inputs $term }
+  }
+  return $inputs
+}
+proc net_driver {net} {
+  foreach term [$net getITerms] { if {[$term isOutputSignal]} { return [$term getInst] } }
+  return ""
+}
+# Moves the tap inputs from the net that they are on to a new copy of its driver.
+proc copy_driver {inputs} {
+  set block [ord::get_db_block]
+  set driver [net_driver [[lindex $inputs 0] getNet]]
+  set index [llength [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] tap_clkbuf_*]]
+  set copy [odb::dbInst_create $block [$driver getMaster] tap_clkbuf_$index]
+  set net [odb::dbNet_create $block tap_clk_$index]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach term $inputs {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    $term disconnect
+    $term connect $net
+  }
+  $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $copy setPlacementStatus PLACED
+  return $net
+}
+proc input_x {term} { lindex [$term getAvgXY] 1 }
+
+set tap_nets [lsort -unique [lmap name [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] sram_clkbuf_*] {
+  [[$block findInst $name] findITerm A] getNet }]]
+estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach net $tap_nets {
+    set slew [load_slew $net]
+    if {$slew > $tap_slew_bound} { lappend over $net $slew }
+  }
+  if {![llength $over]} break
+  foreach {net slew} $over {
+    set inputs [lsort -command {apply {{a b} { expr {[input_x $a] - [input_x $b]} }}} [tap_inputs $net]]
+    if {[string match tap_clkbuf_* [[net_driver $net] getName]]} {
+      if {[llength $inputs] < 2} continue
+      set inputs [lrange $inputs [expr {[llength $inputs] / 2}] end]
+    }
+    set copy [copy_driver $inputs]
+    lappend tap_nets $copy
+    puts [format "tap loads: round %d, %s at %.1f ps, %d taps to %s" $round [$net getName] $slew [llength $inputs] [$copy getName]]
+  }
+  estimate_parasitics -placement
+}
+
+# A copy drives less than the net that it replaces, so its SRAMs come earlier. Each copy
+# takes the size of buffer that lands its SRAMs nearest 15 ps ahead of the mean at SS,
+# as the taps were chosen, within the bound.
+proc tap_offsets {net} {
+  lmap term [tap_inputs $net] {
+    set sram_pin [lindex [lmap load [[[[$term getInst] findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} { set load } else continue }] 0]
+    expr {[clock_arrival [get_pins [[$sram_pin getInst] getName]/clk] slow] - $::mean}
+  }
+}
+foreach net $tap_nets {
+  set driver [net_driver $net]
+  if {![string match tap_clkbuf_* [$driver getName]]} continue
+  set original [[$driver getMaster] getName]
+  set best ""
+  foreach master {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {
+    replace_cell [$driver getName] $master
+    estimate_parasitics -placement
+    set offsets [tap_offsets $net]
+    set miss [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset + 15)} }]]
+    set slew [expr {max([load_slew $net], [load_slew [[$driver findITerm A] getNet]])}]
+    if {$slew <= $tap_slew_bound && ($best eq "" || $miss < [lindex $best 1])} { set best [list $master $miss] }
+  }
+  if {$best eq ""} {
+    set best [list $original 0]
+    puts "tap loads: [$net getName] is over the bound with every size, and keeps $original"
+  }
+  replace_cell [$driver getName] [lindex $best 0]
+}
+estimate_parasitics -placement
+foreach net $tap_nets {
+  set driver [net_driver $net]
+  if {[llength [tap_inputs $net]]} {
+    puts [format "tap loads: %s from %s, SRAMs at %s ps from the mean at SS" [$net getName] [[$driver getMaster] getName] \
+      [join [lmap offset [tap_offsets $net] { format %+.1f $offset }] ", "]]
+  }
+  puts [format "tap loads: %s, %d taps, loads at %.1f ps at SS, its driver's input at %.1f ps" [$net getName] \
+    [llength [tap_inputs $net]] [load_slew $net] [load_slew [[$driver findITerm A] getNet]]]
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_sinks taps
