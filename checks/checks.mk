@@ -42,16 +42,21 @@ flat-timing: $(CHECK_CLUSTER_SPEF)
 	  rm -f $(CHECKS_DIR)/flat/$$session.txt; \
 	  $(call flat_session,$$mode,$$corner,constraints/lma_cluster_$${mode}$(CHECK_SDC_SUFFIX).sdc) SUMMARY=$(CHECKS_DIR)/flat/$$session.txt \
 	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/flat/$$session.log 2>&1 || status=1; \
-	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|sram_ps\|insertion\|skew\|tap_min\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
+	  grep '^flat [a-z]* [a-z]*: [a-z_]*\(wns\|tns\|lane_ps\|sram_ps\|clock_\|insertion\|skew\|tap_min\|unannotated\|sinks\|FAIL\|PASS\)' $(CHECKS_DIR)/flat/$$session.log; \
 	done; exit $$status
 
-# A 600 ps clock and a lane without its SPEF must each fail.
+# A 600 ps clock, a lane without its SPEF and a 40 ps clock-path slew limit must each fail.
 $(CHECKS_DIR)/bad/period_600.sdc: constraints/lma_cluster_func.sdc
 	@mkdir -p $(@D)
 	sed -e 's/^set period 909$$/set period 600/' \
 	  -e 's|\[file join \[file dirname \[info script\]\] lma_common.sdc\]|$(CURDIR)/constraints/lma_common.sdc|' $< > $@
 
-flat-timing-bad: $(CHECK_CLUSTER_SPEF) $(CHECKS_DIR)/bad/period_600.sdc
+$(CHECKS_DIR)/bad/clock_slew_40.sdc: constraints/lma_cluster_func.sdc
+	@mkdir -p $(@D)
+	sed -e 's|\[file join \[file dirname \[info script\]\] lma_common.sdc\]|$(CURDIR)/constraints/lma_common.sdc|' $< > $@
+	echo 'set_max_transition -clock_path 40 [get_clocks clk]' >> $@
+
+flat-timing-bad: $(CHECK_CLUSTER_SPEF) $(CHECKS_DIR)/bad/period_600.sdc $(CHECKS_DIR)/bad/clock_slew_40.sdc
 	@if $(call flat_session,func,slow,$(CHECKS_DIR)/bad/period_600.sdc) MODE=period_600 SUMMARY=$(CHECKS_DIR)/bad/period_600.txt \
 	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/bad/period_600.log 2>&1; then \
 	  echo "flat-timing-bad: a 600 ps clock passed"; exit 1; fi
@@ -60,7 +65,11 @@ flat-timing-bad: $(CHECK_CLUSTER_SPEF) $(CHECKS_DIR)/bad/period_600.sdc
 	    SUMMARY=$(CHECKS_DIR)/bad/no_lane2_spef.txt $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/bad/no_lane2_spef.log 2>&1; then \
 	  echo "flat-timing-bad: a lane without parasitics passed"; exit 1; fi
 	@grep 'FAIL' $(CHECKS_DIR)/bad/no_lane2_spef.log
-	@echo "flat-timing-bad: both broken inputs failed as they must"
+	@if $(call flat_session,func,slow,$(CHECKS_DIR)/bad/clock_slew_40.sdc) MODE=clock_slew_40 SUMMARY=$(CHECKS_DIR)/bad/clock_slew_40.txt \
+	    $(call timing,checks/flat_timing.tcl) > $(CHECKS_DIR)/bad/clock_slew_40.log 2>&1; then \
+	  echo "flat-timing-bad: a 40 ps clock-path slew limit passed"; exit 1; fi
+	@grep 'FAIL.*clock pins' $(CHECKS_DIR)/bad/clock_slew_40.log
+	@echo "flat-timing-bad: the three broken inputs failed as they must"
 
 # TARGETS
 # Insertion and skew come from the flat timing summaries, so flat-timing runs first.

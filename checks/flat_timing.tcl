@@ -86,6 +86,36 @@ foreach {kind delay} {setup max hold min} {
   report_checks -path_delay $delay -to $sram_inputs -fields {slew cap} -digits 1
 }
 
+# CLOCK-PATH SLEW
+# The SDC's set_max_transition -clock_path limit, at every leaf pin of the clock network: the
+# worst slew there, and the clock pins among the slew limit's violators.
+set clock_pins [dict create]
+set clock_slew 0.0
+set clock_slew_pin ""
+foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
+  if {![sta::is_clock $pin]} continue
+  dict set clock_pins [get_full_name $pin] 1
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew} {
+    set clock_slew $slew
+    set clock_slew_pin [get_full_name $pin]
+  }
+}
+with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+set clock_violators {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+    if {[dict exists $clock_pins $name]} { lappend clock_violators "$name $slew ps (limit $limit)" }
+  }
+}
+figure clock_pins [dict size $clock_pins]
+figure clock_slew_max_ps [format %.1f $clock_slew]
+figure clock_slew_violations [llength $clock_violators]
+puts "flat $mode $corner: worst clock-path slew at $clock_slew_pin"
+foreach violator [lrange $clock_violators 0 9] { puts "flat $mode $corner: clock-path slew over the limit at $violator" }
+if {![dict size $clock_pins]} { lappend misses "no pin of the clock network found" }
+if {[llength $clock_violators]} { lappend misses "[llength $clock_violators] clock pins over the SDC's slew limit" }
+
 # FLAT INSERTION
 # Each sink's arrival is the mid-point of its early and late rising edge, as the flow
 # counts it, so the 5% derate itself is not taken as skew.
