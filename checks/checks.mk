@@ -154,7 +154,7 @@ placed-cells:
 	@mkdir -p $(CHECKS_DIR)
 	python3 flow/placed_cells.py --lane-def $(CHECK_LANE_DEF) --lane-netlist $(LANE_NETLIST) \
 	  --cluster-def $(CHECK_CLUSTER_DEF) --cluster-netlist $(CLUSTER_NETLIST) --lef $(CHECK_LANE_LEF) \
-	  | tee $(CHECKS_DIR)/placed_cells.txt
+	  > $(CHECKS_DIR)/placed_cells.txt; status=$$?; cat $(CHECKS_DIR)/placed_cells.txt; exit $$status
 
 # HOLD CELLS
 # The path class of every hold cell, on the routed databases with sign-off's fast-corner
