@@ -86,21 +86,23 @@ test by ``scan_en``. Each lane's clock pin has two buffers of its own after the
 tree, so the lanes' flops are clocked 16.5 to 18.5 ps (FF) and 30.3 to 31.2 ps
 (SS) later than the tree alone would clock them. Insertion delay, from the ``clk`` pin to the
 registers, measured flat over every flop and SRAM of the block with the lanes
-linked in (``make flat-timing``, release 1.4 layouts, run 54; the three
+linked in (``make flat-timing``, release 1.5 layouts, run 56; the three
 revisions have the same tree):
 
 ======  ==============  ==============  ==========  ===============
 corner  earliest, ps    latest, ps      skew, ps    SRAM taps, ps
 ======  ==============  ==============  ==========  ===============
-SS      382.4           434.0           51.6        -15.2 or later
-TT      287.0           326.7           39.7        -7.2 or later
-FF      232.9           269.1           36.2        -4.7 or later
+SS      383.2           433.7           50.5        -15.2 or later
+TT      287.9           326.5           38.5        -6.2 or later
+FF      233.3           269.0           35.7        -4.4 or later
 ======  ==============  ==============  ==========  ===============
 
 The Liberty models carry this latency in their arcs, so the chip's tree need
 only balance the ``clk`` pin against its other sinks. Clock transition is
-held to 70 ps inside the block, and the block's constraints drive ``clk`` by a
-``BUFx2_ASAP7_75t_R``.
+held to 70 ps inside the block: at the worst pin of the block's tree it is
+64.2 ps at SS, 55.0 ps at TT and 52.7 ps at FF (64.3, 55.0 and 52.7 ps in the
+ECO and fix revisions; ``make flat-timing`` on the layout tool's extraction,
+run 56). The block's constraints drive ``clk`` by a ``BUFx2_ASAP7_75t_R``.
 
 Supplies
 --------
@@ -117,8 +119,8 @@ bumps: three feed points over 14 um of a strap, every 50 um up the die, on the
 VDD straps at x = 8.28 + 43.2k um and the VSS straps at x = 26.68 + 43.2k um
 (the cluster's sign-off configuration lists every point). Under that
 feed the cluster took 1.19% of the supply and the lane inside it 0.28%, 1.47%
-in all, against a share of 1.5% for each level and 3% for the block (run 54,
-release 1.4).
+in all, against a share of 1.5% for each level and 3% for the block (run 56,
+release 1.5).
 A chip feed that is sparser than this needs its own drop analysis.
 
 Scan
@@ -162,15 +164,15 @@ is the mean over the registers on sign-off's own extraction of the layout.
 Setup counts from the late arrival and hold from the early one, at inputs and
 outputs alike: an input arrives its budget after the clock, and an output is
 required its budget before the next clock. In the cluster they are as below
-(base revision, ``make handoff-cluster``, run 54, release 1.4; the ECO
-revision's are within 0.01 ps and the fix revision's within 0.04 ps).
+(base revision, ``make handoff-cluster``, run 56, release 1.5 layouts; the ECO
+revision's are within 0.01 ps and the fix revision's within 0.05 ps).
 
 ======  =========  ========  ========
 corner  early, ps  late, ps  mean, ps
 ======  =========  ========  ========
-SS      365.2      431.5     398.4
-TT      273.5      320.8     297.1
-FF      222.6      259.3     241.0
+SS      365.4      431.7     398.5
+TT      273.6      320.9     297.2
+FF      222.7      259.4     241.1
 ======  =========  ========  ========
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the block's constraints,
@@ -194,7 +196,7 @@ times every mode at SS and FF twice in sign-off's own timer on sign-off's
 extraction, once with the project's constraints and once with the hand-off
 file with the register's arrival put in for the mean. Every port of both
 levels and all three revisions had the same setup and hold slack in both
-(run 54). With the mean itself, port paths move by the register's distance
+(run 56). With the mean itself, port paths move by the register's distance
 from the mean; on release 1.3's layouts that was at most 1.3 ps (the lane at
 SS), and in the cluster at SS 20 registers lay within 5 fs of the mean while
 their late arrivals spread over 3.5 ps, so sign-off may pick a different
@@ -209,19 +211,17 @@ hold at every mode and corner, and its functional setup at SS, within 1 ps
 either way; setup at FF and in shift mode is listed only, since sign-off reads
 the kit's clock gates without their enable conditions. The session times a
 gate's inputs one by one, as sign-off does (the timing tool's hook in
-``tools/``). On release 1.4's layouts (run 54, the release run), 25 of the
-40 items pass and the 15 setup items at FF and in shift mode are listed, with
-none failed:
+``tools/``). On release 1.5's layouts (run 56), 25 of the 40 items pass and
+the 15 setup items at FF and in shift mode are listed, with none failed:
 
 * The lanes read sign-off's hold exactly at both corners and in both modes
   (base 32.2 ps at SS and 12.7 ps at FF, ECO 27.2 and 7.7 ps), and functional
   setup at SS 0.1 ps lower (+56.9 against +57.1 ps).
-* The clusters give hold at SS within 0.1 ps in all three revisions. Hold at
-  FF reads 0.4 ps higher in the base (12.1 against 11.7 ps), 0.9 ps higher in
-  the ECO revision (7.1 against 6.2 ps) and 0.9 ps lower in the fix revision
-  (7.2 against 8.1 ps). Functional setup at SS reads +25.0, +24.9 and
-  +24.8 ps against sign-off's +24.3, +24.3 and +24.9 ps. The largest
-  difference of a checked item is 0.9 ps, inside the 1 ps allowed.
+* The clusters read sign-off's hold exactly (to 0.1 ps) at both corners and in
+  both modes in all three revisions (base 29.0 ps at SS and 13.5 ps at FF, ECO
+  24.0 and 8.5 ps, fix 24.9 and 8.5 ps). Functional setup at SS reads +15.0,
+  +15.0 and +14.9 ps against sign-off's +15.5, +15.6 and +15.3 ps. The largest
+  difference of a checked item is 0.6 ps, inside the 1 ps allowed.
 
 Up to run 40 the hand-off SPEF was the layout tool's extraction, which puts
 more load on long wires than sign-off's: on it setup read up to 12 ps lower
@@ -250,7 +250,7 @@ The SRAMs have a typical-corner view only. Sign-off and our own checks time
 them at every corner with that view and a 10% derate on their delays and on
 their setup and hold checks (55 ps each), so every figure on a path
 into or out of an SRAM is an estimate, as are the SRAM clock-tap figures above,
-the block's power (163.5 mW at the workload, run 54) and its IR drop, in which
+the block's power (163.4 mW at the workload, run 56) and its IR drop, in which
 the SRAMs count only their Liberty energy.
 
 Revisions
@@ -263,8 +263,8 @@ They are part of the netlist and the views; a chip flow must keep them.
 
 The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
 data transition limit from 160 to 120 ps. Its layouts are the base layouts
-with repair buffers added: 208 in each lane and 118 in the spine (release
-1.4), none of the base instances moved or resized, and no SRAM, lane, pin,
+with repair buffers added: 208 in each lane and 83 in the spine (release
+1.5), none of the base instances moved or resized, and no SRAM, lane, pin,
 outline or clock-tree change (``make eco-touch``; sign-off's frozen check agrees at both levels).
 Both revisions are equivalent register by register. Use the ECO revision's views with the ECO
 constraints and the base revision's with the base ones; the two cannot be
@@ -275,17 +275,18 @@ figure                             base                    ECO
 =================================  ======================  ======================
 hold uncertainty                   5 ps                    10 ps
 data transition limit              160 ps                  120 ps
-added instances                    --                      lane 208, cluster 118
+added instances                    --                      lane 208, cluster 83
 =================================  ======================  ======================
 
 Release 1.2 adds the fix revision of the cluster, ``build/handoff/fix/cluster``,
 built on the ECO revision with the ECO lanes and the ECO constraints. It
 changes one behaviour: a valid table way whose length field gives L of 1 to 3
 never matches (interface note, Matching). The change is in the wiring alone.
-No cell is added, removed, moved or resized. In release 1.4, 32 spare gates
-and 8 spare buffers of 9 spine modules are wired in, and each spare buffer
+No cell is added, removed, moved or resized. In release 1.5, 32 spare gates
+and 7 spare buffers of 9 spine modules are wired in, and each spare buffer
 drives one load that the edit added, so no register's old loads move
-(``runs/cluster_fix_changes.rst``); release 1.3 used 32 gates and 7 buffers
+(``runs/cluster_fix_changes.rst``); release 1.4 used 32 gates and 8 buffers
+of 9 modules, release 1.3 used 32 gates and 7 buffers
 of 8 modules, with four registers' 11 old loads on their buffers, and release
 1.2 32 gates and 2 buffers of 9 modules.
 Pins, outline, grid, clock tree and every mask below the wiring are those of

@@ -352,10 +352,18 @@ used.
 The macros need 55 ps of hold after derating at every corner, and tree delay
 at FF is about half that at SS. We allow an early SRAM tap of at most 30 ps at
 SS, counted in the skew, and hold cells on the SRAM inputs for the rest,
-counted in the hold-buffer share. On release 1.4's layouts (run 51, flat
+counted in the hold-buffer share. On release 1.5's layouts (run 56, flat
 timing) the SRAM inputs keep 17.4 ps of hold at FF in the base revision and
-12.4 ps in the ECO and fix revisions, 52.1 ps of setup at SS, and the earliest
+12.4 ps in the ECO and fix revisions, 47.2 ps of setup at SS, and the earliest
 tap is 15.2 ps ahead at SS.
+
+Each tap's driver and wire load the tree net that it hangs on, whose other
+loads are tree buffers and clock gates under the 70 ps limit. A tree net whose
+worst load would pass 60 ps at SS on the placement estimate gives its taps to
+a copy of its driver on the same input, placed among them, and the copy takes
+the buffer size that lands its SRAMs nearest 15 ps early. On release 1.5's
+layouts one copy carries six of the ten table SRAMs' taps, and the worst
+clock-path transition of the cluster is 64.2 ps at SS (flat timing, run 56).
 
 Power
 -----

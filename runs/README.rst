@@ -643,6 +643,39 @@ global router's total, maximum and overflowed nets. Area is standard-cell area
      - clean
      - lane 4,523.4, spine 7,584.0
      - ``033-reset-edge-and-sram-checks.rst``
+   * - 55
+     - 96fac72
+     - cluster, three revisions
+     - the cluster laid out again from its tree stage, with SRAM taps moved off an overloaded tree net; flat clock-path slew 64.2 / 55.0 / 52.7 ps at SS / TT / FF, none over 70; sign-off --only slack, electrical, clocks passes at all three cluster configurations
+     - +15.5
+     - 0
+     - +13.5
+     - --
+     - --
+     - spine 7,551.9
+     - ``034-clock-path-slew.rst``
+   * - 56
+     - efba505
+     - both levels, three revisions
+     - make signoff --release on a clean clone; run 55's layouts rebuilt (equal DEFs); exit 0; all five SIGNOFF PASS with record compared; placed-cells printed FAIL (the tree's new tap driver copy matched no class) while its make step passed, because the recipe lost the script's status (mended in 47121d7); every other own step passed
+     - +15.5
+     - 0
+     - +13.5
+     - --
+     - clean
+     - lane 4,523.4, spine 7,551.9
+     - ``034-clock-path-slew.rst``
+   * - 57
+     - 494852a
+     - both levels, three revisions
+     - make signoff --release on a clean clone; run 55's layouts rebuilt (equal DEFs); lane and lane_eco SIGNOFF PASS; the cluster sign-offs and own steps had not finished when this was recorded, so nothing else of it counts
+     - +15.5
+     - 0
+     - +13.5
+     - --
+     - clean
+     - lane 4,523.4, spine 7,551.9
+     - ``034-clock-path-slew.rst``
 
 
 Run 3's DRC is the router's count under the technology LEF's rules and the
